@@ -58,7 +58,8 @@ foreach inst [$block getInsts] {
     utl::error FLW 922 "[$inst getName] is clocked from '$clock'."
   }
   set box [$inst getBBox]
-  lappend flops($clock) [list $inst [expr {(([$box xMin] + [$box xMax]) / 2.0) / double($dbu)}] [expr {(([$box yMin] + [$box yMax]) / 2.0) / double($dbu)}]]
+  set gate [[[$inst findITerm CLK] getNet] getName]
+  lappend flops($clock) [list $inst [expr {(([$box xMin] + [$box xMax]) / 2.0) / double($dbu)}] [expr {(([$box yMin] + [$box yMax]) / 2.0) / double($dbu)}] $gate]
 }
 
 set total [expr {[llength $flops(clk)] + [llength $flops(axil_clk)]}]
@@ -70,23 +71,40 @@ set chains(clk)      [expr {$chain_count - $chains(axil_clk)}]
 # ==================================================================
 
 # Each domain is cut along x into slices of equal length, one a chain.
-# A chain runs through its slice in columns, up one column and down the
-# next, so neighbours in the chain are neighbours on the die.
+# Inside a slice the flops of one clock gate follow each other, because
+# the trees below two gates are balanced only coarsely, and a shift path
+# between them needs hold buffers. Each gate's flops run in columns, up
+# one column and down the next, so neighbours in the chain are neighbours
+# on the die.
 proc order_slice {members} {
   global column_um
-  set columns {}
+  set gates {}
   foreach member $members {
-    dict lappend columns [expr {int(floor([lindex $member 1] / $column_um))}] $member
+    dict lappend gates [lindex $member 3] $member
+  }
+  set centres {}
+  dict for {gate group} $gates {
+    set sum 0.0
+    foreach member $group {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    lappend centres [list $gate [expr {$sum / [llength $group]}]]
   }
   set ordered {}
-  set upward 1
-  foreach column [lsort -integer [dict keys $columns]] {
-    set sorted [lsort -real -index 2 [dict get $columns $column]]
-    if {!$upward} {
-      set sorted [lreverse $sorted]
+  foreach centre [lsort -real -index 1 $centres] {
+    set columns {}
+    foreach member [dict get $gates [lindex $centre 0]] {
+      dict lappend columns [expr {int(floor([lindex $member 1] / $column_um))}] $member
     }
-    lappend ordered {*}$sorted
-    set upward [expr {!$upward}]
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+      set sorted [lsort -real -index 2 [dict get $columns $column]]
+      if {!$upward} {
+        set sorted [lreverse $sorted]
+      }
+      lappend ordered {*}$sorted
+      set upward [expr {!$upward}]
+    }
   }
   return $ordered
 }
