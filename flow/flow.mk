@@ -24,8 +24,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
-.PHONY: synth floorplan place_global place cts route final
-.PHONY: ir_floorplan floorplan_check place_report clean_flow
+.PHONY: synth floorplan place_global place cts route vt_recover final
+.PHONY: ir_floorplan power_sources floorplan_check place_report clean_flow
 
 # ==================================================================
 # Stages
@@ -49,7 +49,14 @@ cts:
 route:
 	$(FLOW_ORFS) route
 
-final:
+# The recovery stage chooses its swaps on the filled database and makes
+# the final report run again, which applies them.
+vt_recover: route
+	$(FLOW_ORFS) $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/vt_recover.tcl RUN_LOG_NAME_STEM=vt_recover
+	rm -f $(FLOW_WORK)/logs/asap7/noctule_wcp/base/6_report.log
+
+final: vt_recover
 	$(FLOW_ORFS) finish
 
 # ==================================================================
@@ -59,6 +66,10 @@ final:
 # Scripts run in the flow's environment (views, corners, folders).
 ir_floorplan: floorplan
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ir_floorplan.tcl RUN_LOG_NAME_STEM=ir_floorplan
+
+# The bump feed points for sign-off's drop analysis follow the grid.
+power_sources: ir_floorplan
+	cp $(FLOW_REPORTS)/ir_floorplan_sources.toml $(FLOW_ROOT)/signoff/noctule_wcp.power.toml
 
 place_report: place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=place_report

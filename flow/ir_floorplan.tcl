@@ -125,7 +125,14 @@ proc pad_points {net_name x y} {
 }
 
 set sources [open $reports/ir_floorplan_sources.toml w]
-puts $sources "# Bumps as pads on the M9 straps: layer, x, y in um"
+puts $sources "# ------------------------------------------------------------------"
+puts $sources "# noctule_wcp.power.toml  Supply bumps as sign-off feed points"
+puts $sources "# ------------------------------------------------------------------"
+puts $sources ""
+puts $sources "# Written by flow/ir_floorplan.tcl (make power_sources). Points on the"
+puts $sources "# M9 straps under each 16 um pad: layer, x, y in um."
+puts $sources ""
+puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   set vsrc [open $reports/ir_floorplan_$net.vsrc w]

@@ -2,7 +2,7 @@
 # noctule_wcp.toml  Sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/noctule_wcp.limits.toml"
+include = ["signoff/noctule_wcp.limits.toml", "signoff/noctule_wcp.power.toml"]
 design = "design.json"
 patience = 4
 
