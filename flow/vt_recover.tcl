@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------
+# vt_recover.tcl  Choose cells to return to RVT by slack
+# ------------------------------------------------------------------
+
+# Runs on the filled database in a session of its own and writes the
+# chosen swaps to vt_swaps.tcl, which the final stage applies (vt_apply.tcl)
+# before it writes the final database, netlist and GDS. Extraction drops
+# the router's patches from the database in memory, so this session never
+# writes a database.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(NOCTULE_SDC)
+source $::env(NOCTULE_FLOW)/layer_rc.tcl
+
+set block [ord::get_db_block]
+
+# ==================================================================
+# Fresh extraction
+# ==================================================================
+
+proc extract_and_annotate {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    utl::error FLW 961 "Unreadable annotation report: $text"
+  }
+  if {$missing > 0 || $partial > 0} {
+    utl::error FLW 962 "$missing unannotated and $partial partly annotated drivers after extraction."
+  }
+  utl::info FLW 963 "Every driver is annotated from $spef."
+}
+
+extract_and_annotate $results/6_vt_before.spef
+
+# ==================================================================
+# Candidates
+# ==================================================================
+
+# Cells on a clock net (flops, clock gates, tree buffers) keep their
+# flavour, so the tree's latencies and skew stay as built.
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+    continue
+  }
+  set regular [$db findMaster ${base}_ASAP7_75t_R]
+  if {$regular eq "NULL" || [on_clock $inst]} {
+    continue
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  lappend candidates [list $inst $master $regular $outputs]
+}
+utl::info FLW 964 "[llength $candidates] LVT and SLVT cells can return to RVT."
+
+proc cell_slack {outputs} {
+  set worst 1e30
+  foreach name $outputs {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ==================================================================
+# Swap by slack
+# ==================================================================
+
+# Cells go over in rounds of falling slack. After each round a cell that
+# was swapped in it and now sits on a path below the floor goes back,
+# which restores that path as it was before the round. The floor is the
+# margin, or the worst slack before recovery if that is lower.
+set setup_before [sta::worst_slack_cmd max]
+set hold_before  [sta::worst_slack_cmd min]
+set margin       [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10.0}]
+set floor        [expr {min($margin, $setup_before)}]
+utl::info FLW 965 [format "Before recovery: setup %.1f ps, hold %.1f ps, floor %.1f ps." $setup_before $hold_before $floor]
+
+set swapped 0
+foreach threshold {400 250 180 130 100 80 60 45 35 25} {
+  set round {}
+  foreach candidate $candidates {
+    lassign $candidate inst master regular outputs
+    if {[$inst getMaster] eq $regular} {
+      continue
+    }
+    if {[cell_slack $outputs] >= $floor + $threshold} {
+      $inst swapMaster $regular
+      lappend round $candidate
+    }
+  }
+
+  set returned 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    if {[sta::worst_slack_cmd max] >= $floor} {
+      break
+    }
+    foreach candidate $round {
+      lassign $candidate inst master regular outputs
+      if {[$inst getMaster] eq $regular && [cell_slack $outputs] < $floor} {
+        $inst swapMaster $master
+        incr returned
+      }
+    }
+  }
+  set kept [expr {[llength $round] - $returned}]
+  incr swapped $kept
+  utl::info FLW 966 [format "Round at %3d ps: %6d swapped, %5d returned, setup %.1f ps." $threshold [llength $round] $returned [sta::worst_slack_cmd max]]
+  if {[sta::worst_slack_cmd max] < $floor} {
+    foreach candidate $round {
+      lassign $candidate inst master regular outputs
+      $inst swapMaster $master
+    }
+    incr swapped -$kept
+    utl::warn FLW 967 "Round at $threshold ps undone: setup stayed below the floor."
+  }
+}
+
+# ==================================================================
+# Result on a fresh extraction
+# ==================================================================
+
+extract_and_annotate $results/6_vt_after.spef
+set setup_after [sta::worst_slack_cmd max]
+set hold_after  [sta::worst_slack_cmd min]
+
+set count(L) 0
+set count(R) 0
+set count(SL) 0
+set total 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+    continue
+  }
+  incr total
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+    incr count($flavour)
+  }
+}
+utl::info FLW 968 [format "After recovery: %d cells swapped, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells." $swapped \
+  [expr {100.0 * $count(R) / $total}] [expr {100.0 * $count(L) / $total}] [expr {100.0 * $count(SL) / $total}] $total]
+utl::info FLW 969 [format "After recovery: setup %.1f ps (before %.1f), hold %.1f ps (before %.1f)." \
+  $setup_after $setup_before $hold_after $hold_before]
+
+# ==================================================================
+# Swap list
+# ==================================================================
+
+set list [open $results/vt_swaps.tcl w]
+puts $list "# Cells returned to RVT, written by flow/vt_recover.tcl."
+foreach candidate $candidates {
+  lassign $candidate inst master regular outputs
+  if {[$inst getMaster] eq $regular} {
+    puts $list [list [$inst getName] [$master getName] [$regular getName]]
+  }
+}
+close $list
+
+if {$setup_after < $floor || $hold_after < min(0.0, $hold_before)} {
+  utl::error FLW 970 "Recovery left setup or hold below where it started."
+}
