@@ -103,8 +103,22 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(NOCTULE_FLOW)/grt_repair.tcl
+
 # ==================================================================
 # Reports
 # ==================================================================
 
-export PRE_FINAL_REPORT_TCL = $(NOCTULE_FLOW)/layer_rc.tcl
+# The stock metrics report times every path group from every port, which
+# took over ten minutes a stage at this size. The project's own reports
+# replace it.
+export SKIP_REPORT_METRICS = 1
+
+# ==================================================================
+# Finish
+# ==================================================================
+
+# Cells return to RVT by slack on the filled database (make vt_recover),
+# and the final stage applies the list ahead of its netlist and GDS.
+export PRE_FINAL_REPORT_TCL = $(NOCTULE_FLOW)/vt_apply.tcl
