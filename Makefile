@@ -11,6 +11,7 @@ RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 .PHONY: all ci test model cases lint xcheck bench mutants signoff-ci early signoff picture
+.PHONY: clock_check vt_final own_checks
 
 all: place
 
@@ -73,8 +74,34 @@ ci: model cases lint xcheck signoff-ci early floorplan_check
 test: ci
 
 # ==================================================================
+# Project checks on the built block
+# ==================================================================
+
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL_ODB)
+
+clock_check:
+	env NOCTULE_CLOCK_ODB=$(abspath $(CLOCK_ODB)) \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_check.tcl RUN_LOG_NAME_STEM=clock_check
+
+vt_final:
+	env VT_ODB=$(abspath $(FINAL_ODB)) VT_RVT_FLOOR=35 \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_final
+
+# Each check runs, and the target fails at the end if any of them failed.
+own_checks:
+	status=0; \
+	for check in xcheck floorplan_check clock_check vt_final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# ==================================================================
 # Full sign-off (hours; outside CI)
 # ==================================================================
 
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/full
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
