@@ -11,84 +11,109 @@ module wcp_cmac18 (
   input  logic signed [17:0] x_im,
   input  logic signed [17:0] y_re,
   input  logic signed [17:0] y_im,
-  output logic signed [39:0] acc_re,
-  output logic signed [39:0] acc_im
+  output logic signed [39:0] sum,
+  input  logic               direct_load,
+  input  logic signed [17:0] direct_a_first,
+  input  logic signed [17:0] direct_a_second,
+  input  logic signed [17:0] direct_b,
+  output logic signed [35:0] product_first,
+  output logic signed [35:0] product_second
 );
 
   // ----------------------------------------------------------------
   // Operand registers
   // ----------------------------------------------------------------
-  logic signed [17:0] xr;
-  logic signed [17:0] xi;
+  // Two multipliers form one complex product in two cycles, so a new
+  // operand pair is taken at most every second cycle. The first cycle
+  // forms x_re*y_re and x_im*y_im, the second x_im*y_re and x_re*y_im,
+  // which only swaps the x operands between the multipliers.
+  //
+  // A direct load gives both multipliers their own product for one
+  // cycle, which leaves three cycles later at product_first and
+  // product_second and never enters the sum. It must not fall in the
+  // cycle of a complex load or the one after it.
+  logic signed [17:0] x_first;
+  logic signed [17:0] x_second;
   logic signed [17:0] yr;
   logic signed [17:0] yi;
-  logic [3:0]         valid;
-  logic [3:0]         first;
-  logic [2:0]         conj;
+  logic [4:0]         valid;
+  logic [4:0]         first;
+  logic [3:0]         conj;
 
   always_ff @(posedge clk) begin
-    xr <= x_re;
-    xi <= x_im;
-    yr <= y_re;
-    yi <= y_im;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= 4'd0;
+    if (in_valid) begin
+      x_first  <= x_re;
+      x_second <= x_im;
+      yr       <= y_re;
+      yi       <= y_im;
+    end else if (direct_load) begin
+      x_first  <= direct_a_first;
+      x_second <= direct_a_second;
+      yr       <= direct_b;
+      yi       <= direct_b;
     end else begin
-      valid <= {valid[2:0], in_valid};
+      x_first  <= x_second;
+      x_second <= x_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    first <= {first[2:0], in_first};
-    conj  <= {conj[1:0], in_conj};
+    if (rst) begin
+      valid <= 5'd0;
+    end else begin
+      valid <= {valid[3:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first <= {first[3:0], in_first};
+    conj  <= {conj[2:0], in_conj};
   end
 
   // ----------------------------------------------------------------
   // Real products
   // ----------------------------------------------------------------
-  logic signed [35:0] p_rr;
-  logic signed [35:0] p_ii;
-  logic signed [35:0] p_ir;
-  logic signed [35:0] p_ri;
-
-  wcp_mul18 u_mul_rr (.clk(clk), .a(xr), .b(yr), .product(p_rr));
-  wcp_mul18 u_mul_ii (.clk(clk), .a(xi), .b(yi), .product(p_ii));
-  wcp_mul18 u_mul_ir (.clk(clk), .a(xi), .b(yr), .product(p_ir));
-  wcp_mul18 u_mul_ri (.clk(clk), .a(xr), .b(yi), .product(p_ri));
+  wcp_mul18 u_mul_re (.clk(clk), .a(x_first), .b(yr), .product(product_first));
+  wcp_mul18 u_mul_im (.clk(clk), .a(x_second), .b(yi), .product(product_second));
 
   // ----------------------------------------------------------------
   // Combine
   // ----------------------------------------------------------------
-  // With in_conj the product is x * conj(y), otherwise x * y.
-  logic signed [36:0] prod_re;
-  logic signed [36:0] prod_im;
+  // With conj the product is x * conj(y), otherwise x * y. The real
+  // part leaves in the first cycle and the imaginary part in the second.
+  logic               subtract;
+  logic signed [36:0] part;
+
+  assign subtract = valid[3] ? conj[3] : ~conj[2];
 
   always_ff @(posedge clk) begin
-    if (conj[2]) begin
-      prod_re <= 37'(p_rr) + 37'(p_ii);
-      prod_im <= 37'(p_ir) - 37'(p_ri);
+    if (subtract) begin
+      part <= 37'(product_first) - 37'(product_second);
     end else begin
-      prod_re <= 37'(p_rr) - 37'(p_ii);
-      prod_im <= 37'(p_ir) + 37'(p_ri);
+      part <= 37'(product_first) + 37'(product_second);
     end
   end
 
   // ----------------------------------------------------------------
   // Accumulate
   // ----------------------------------------------------------------
-  // The first product of a sum loads the accumulator and every later
-  // one is subtracted from it.
+  // The real and imaginary sums take turns in one subtractor: the sum
+  // just updated moves to the output register and the other one comes
+  // back to the front. The output shows the real sum for one cycle and
+  // the imaginary sum in the next. The first product of a sum loads the
+  // accumulator and every later one is subtracted from it.
+  logic signed [39:0] waiting;
+  logic               load;
+
+  assign load = (valid[3] & first[3]) | (valid[4] & first[4]);
+
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      if (first[3]) begin
-        acc_re <= 40'(prod_re);
-        acc_im <= 40'(prod_im);
+    if (valid[3] | valid[4]) begin
+      waiting <= sum;
+      if (load) begin
+        sum <= 40'(part);
       end else begin
-        acc_re <= acc_re - 40'(prod_re);
-        acc_im <= acc_im - 40'(prod_im);
+        sum <= waiting - 40'(part);
       end
     end
   end

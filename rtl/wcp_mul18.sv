@@ -9,32 +9,21 @@ module wcp_mul18 (
 );
 
   // ----------------------------------------------------------------
-  // Split of b
+  // Stage 1: partial products
   // ----------------------------------------------------------------
   // The product is formed as three 18x6 products in the first stage and
   // summed in the second, so that neither stage holds a whole
-  // multiplier. The operands come from registers of the caller.
-  logic signed [23:0] a_wide;
-  logic signed [23:0] b_high;
-  logic signed [23:0] b_middle;
-  logic signed [23:0] b_low;
-
-  assign a_wide   = 24'(a);
-  assign b_high   = 24'($signed(b[17:12]));
-  assign b_middle = 24'($signed({1'b0, b[11:6]}));
-  assign b_low    = 24'($signed({1'b0, b[5:0]}));
-
-  // ----------------------------------------------------------------
-  // Stage 1: partial products
-  // ----------------------------------------------------------------
+  // multiplier. Each factor keeps its own width, so that synthesis
+  // builds 18x6 multipliers and not truncated 24x24 ones. The operands
+  // come from registers of the caller.
   logic signed [23:0] high_part;
   logic signed [23:0] middle_part;
   logic signed [23:0] low_part;
 
   always_ff @(posedge clk) begin
-    high_part   <= a_wide * b_high;
-    middle_part <= a_wide * b_middle;
-    low_part    <= a_wide * b_low;
+    high_part   <= a * $signed(b[17:12]);
+    middle_part <= a * $signed({1'b0, b[11:6]});
+    low_part    <= a * $signed({1'b0, b[5:0]});
   end
 
   // ----------------------------------------------------------------

@@ -1,9 +1,7 @@
 // ------------------------------------------------------------------
 // wcp_predictor.sv  Complex MAC array that applies a user's weights
 // ------------------------------------------------------------------
-module wcp_predictor #(
-  parameter int LANES = wcp_pkg::LANES
-) (
+module wcp_predictor (
   input  logic         clk,
   input  logic         core_rst,
   input  logic         core_rst_early,
@@ -53,11 +51,6 @@ module wcp_predictor #(
   output logic         no_weights
 );
 
-  localparam int WDEPTH = (LANES < 2) ? 2 : LANES;
-  localparam int HDEPTH = (LANES < 2) ? 2 : LANES;
-  localparam int WPTR   = $clog2(WDEPTH);
-  localparam int HPTR   = $clog2(HDEPTH);
-
   logic         gclk;
   logic         gate_enable;
 
@@ -79,15 +72,7 @@ module wcp_predictor #(
   logic [7:0]   weight_reads;
   logic         weight_issue;
   logic [2:0]   weight_flight;
-  logic [2:0]   weight_reserved;
-  logic [255:0] weight_fifo [WDEPTH];
-  logic [WPTR-1:0] weight_read_ptr;
-  logic [WPTR-1:0] weight_write_ptr;
-  logic [WPTR-1:0] weight_second_ptr;
-  logic [2:0]   weight_count;
-  logic [255:0] weight_head;
-  logic [255:0] weight_second;
-  logic [511:0] weight_window;
+  logic         weight_loaded;
 
   // ----------------------------------------------------------------
   // History fetch
@@ -100,15 +85,12 @@ module wcp_predictor #(
   logic [1:0]   history_age;
   logic [2:0]   zero_flight;
   logic         history_push;
-  logic [2:0]   history_reserved;
-  logic [127:0] history_fifo [HDEPTH];
-  logic [HPTR-1:0] history_read_ptr;
-  logic [HPTR-1:0] history_write_ptr;
-  logic [HPTR-1:0] history_second_ptr;
-  logic [2:0]   history_count;
+  logic [1:0]   history_reserved;
+  logic [127:0] history_fifo [2];
+  logic         history_read_ptr;
+  logic         history_write_ptr;
+  logic [1:0]   history_count;
   logic [127:0] history_head;
-  logic [127:0] history_second;
-  logic [255:0] history_window;
 
   // ----------------------------------------------------------------
   // Operand issue
@@ -116,54 +98,34 @@ module wcp_predictor #(
   logic [5:0]   position;
   logic [3:0]   issue_group;
   logic         issue_done;
-  logic [2:0]   word_offset;
-  logic [3:0]   age_offset;
-  logic         need_weight_second;
-  logic         need_history_second;
   logic         issue;
-  logic         group_start;
-  logic         group_end;
-  logic         weight_pop;
   logic         history_pop;
-  logic [1:0]   groups_open;
 
-  logic         op_valid [LANES];
-  logic [5:0]   op_index [LANES];
-  logic [31:0]  op_weight [LANES];
-  logic [31:0]  op_sample [LANES];
-
-  logic         mult_valid [LANES];
-  logic [5:0]   mult_index [LANES];
-  logic         prod_valid [LANES];
-  logic [5:0]   prod_index [LANES];
-  logic [32:0]  prod_re [LANES];
-  logic [32:0]  prod_im [LANES];
+  logic         op_valid;
+  logic [5:0]   op_index;
+  logic [31:0]  op_weight;
+  logic [31:0]  op_sample;
+  logic         mult_valid;
+  logic [5:0]   mult_index;
+  logic [32:0]  prod_re;
+  logic [32:0]  prod_im;
 
   // ----------------------------------------------------------------
   // Accumulation and output
   // ----------------------------------------------------------------
-  logic         acc_take [4];
-  logic [1:0]   acc_lane [4];
-  logic         acc_first [4];
-  logic [32:0]  addend_re [4];
-  logic [32:0]  addend_im [4];
+  logic         sum_take;
+  logic         sum_first;
+  logic         sum_last;
+  logic [1:0]   sum_beam;
   logic [39:0]  acc_re [4];
   logic [39:0]  acc_im [4];
-  logic         round_low;
-  logic         round_high;
-  logic [39:0]  unit_a_re;
-  logic [39:0]  unit_a_im;
-  logic [39:0]  unit_b_re;
-  logic [39:0]  unit_b_im;
-  logic [63:0]  rounded;
+  logic         round_valid;
+  logic [1:0]   round_beam;
+  logic [31:0]  rounded;
 
   logic         zero_fill;
-  logic         result_fill;
-  logic         result_valid;
-  logic [127:0] result_data;
-  logic [4:0]   result_count;
-  logic [5:0]   result_user;
-  logic         result_last;
+  logic         beat_fill;
+  logic [4:0]   beat_count;
   logic         beat_taken;
 
   // ----------------------------------------------------------------
@@ -247,13 +209,19 @@ module wcp_predictor #(
     end
   end
 
-
   // ----------------------------------------------------------------
   // Weight fetch
   // ----------------------------------------------------------------
-  // Words 0 to 7 are read once per group. The weight port is always
-  // served, so a read returns exactly three cycles later.
-  assign weight_issue = run & (weight_reads != 8'd128) & ({1'b0, weight_reserved} < 4'(WDEPTH) + {3'd0, weight_pop});
+  // Words 0 to 7 are read once per group, and the products take their
+  // weights straight from the read data register of the weight store,
+  // which holds a word until the next read. The port is always served,
+  // so a read returns exactly four cycles after it is issued here. The
+  // next word is therefore read with the product of weight 4 of the
+  // current one, and arrives just after its weight 7 has been taken.
+  // Issue can stall only before a product of weight 0 or 4, so the word
+  // is still there for weights 5 to 7.
+  assign weight_issue = run & (weight_reads != 8'd128)
+                      & ((weight_reads == 8'd0) | (issue & (position[2:0] == 3'd4)));
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
@@ -267,13 +235,15 @@ module wcp_predictor #(
 
   always_ff @(posedge gclk) begin
     if (accepted) begin
-      weight_reads    <= 8'd0;
-      weight_reserved <= 3'd0;
+      weight_reads  <= 8'd0;
+      weight_loaded <= 1'b0;
     end else begin
       if (weight_issue) begin
         weight_reads <= weight_reads + 8'd1;
       end
-      weight_reserved <= weight_reserved + {2'd0, weight_issue} - {2'd0, weight_pop};
+      if (weight_flight[2]) begin
+        weight_loaded <= 1'b1;
+      end
     end
   end
 
@@ -285,36 +255,6 @@ module wcp_predictor #(
   assign wr_bank = busy_bank;
 
   // ----------------------------------------------------------------
-  // Weight buffer
-  // ----------------------------------------------------------------
-  always_ff @(posedge gclk) begin
-    if (weight_flight[2]) begin
-      weight_fifo[weight_write_ptr] <= wr_rdata;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (accepted) begin
-      weight_read_ptr  <= '0;
-      weight_write_ptr <= '0;
-      weight_count     <= 3'd0;
-    end else begin
-      if (weight_flight[2]) begin
-        weight_write_ptr <= (weight_write_ptr == WPTR'(WDEPTH - 1)) ? '0 : weight_write_ptr + WPTR'(1);
-      end
-      if (weight_pop) begin
-        weight_read_ptr <= weight_second_ptr;
-      end
-      weight_count <= weight_count + {2'd0, weight_flight[2]} - {2'd0, weight_pop};
-    end
-  end
-
-  assign weight_second_ptr = (weight_read_ptr == WPTR'(WDEPTH - 1)) ? '0 : weight_read_ptr + WPTR'(1);
-  assign weight_head       = weight_fifo[weight_read_ptr];
-  assign weight_second     = weight_fifo[weight_second_ptr];
-  assign weight_window     = (LANES > 2) ? {weight_second, weight_head} : {weight_head, weight_head};
-
-  // ----------------------------------------------------------------
   // History fetch
   // ----------------------------------------------------------------
   // Ages at or beyond the latched depth are not read. They pass a
@@ -323,7 +263,7 @@ module wcp_predictor #(
   assign history_age  = history_reads[1:0];
   assign history_take = pending & (pending_zero | hr_gnt);
   assign history_load = run & (history_reads != 7'd64) & (~pending | history_take)
-                      & ({1'b0, history_reserved} < 4'(HDEPTH) + {3'd0, history_pop});
+                      & ({1'b0, history_reserved} < 3'd2 + {2'd0, history_pop});
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
@@ -353,12 +293,12 @@ module wcp_predictor #(
   always_ff @(posedge gclk) begin
     if (accepted) begin
       history_reads    <= 7'd0;
-      history_reserved <= 3'd0;
+      history_reserved <= 2'd0;
     end else begin
       if (history_load) begin
         history_reads <= history_reads + 7'd1;
       end
-      history_reserved <= history_reserved + {2'd0, history_load} - {2'd0, history_pop};
+      history_reserved <= history_reserved + {1'b0, history_load} - {1'b0, history_pop};
     end
   end
 
@@ -377,58 +317,27 @@ module wcp_predictor #(
 
   always_ff @(posedge gclk) begin
     if (accepted) begin
-      history_read_ptr  <= '0;
-      history_write_ptr <= '0;
-      history_count     <= 3'd0;
+      history_read_ptr  <= 1'b0;
+      history_write_ptr <= 1'b0;
+      history_count     <= 2'd0;
     end else begin
-      if (history_push) begin
-        history_write_ptr <= (history_write_ptr == HPTR'(HDEPTH - 1)) ? '0 : history_write_ptr + HPTR'(1);
-      end
-      if (history_pop) begin
-        history_read_ptr <= history_second_ptr;
-      end
-      history_count <= history_count + {2'd0, history_push} - {2'd0, history_pop};
+      history_write_ptr <= history_write_ptr ^ history_push;
+      history_read_ptr  <= history_read_ptr ^ history_pop;
+      history_count     <= history_count + {1'b0, history_push} - {1'b0, history_pop};
     end
   end
 
-  assign history_second_ptr = (history_read_ptr == HPTR'(HDEPTH - 1)) ? '0 : history_read_ptr + HPTR'(1);
-  assign history_head       = history_fifo[history_read_ptr];
-  assign history_second     = history_fifo[history_second_ptr];
-  assign history_window     = (LANES > 2) ? {history_second, history_head} : {history_head, history_head};
+  assign history_head = history_fifo[history_read_ptr];
 
   // ----------------------------------------------------------------
   // Operand issue
   // ----------------------------------------------------------------
-  // Lane l takes product n = position + l of the group, n = 4i + c,
-  // from weight word n / 8 and history age n / 16. A cycle can reach
-  // into the next buffered word only when LANES is three.
-  assign word_offset = position[2:0];
-  assign age_offset  = position[3:0];
+  // Product n = 4i + c of a group takes weight n % 8 of word n / 8 and
+  // beam i % 4 of history age i / 4.
+  assign issue = run & ~issue_done & weight_loaded & (history_count != 2'd0)
+               & ((position != 6'd60) | ~pred_tvalid);
 
-  always_comb begin
-    need_weight_second  = 1'b0;
-    need_history_second = 1'b0;
-    for (int l = 1; l < LANES; l++) begin
-      if (7'(position) + 7'(l) < 7'd64) begin
-        if (4'(word_offset) + 4'(l) >= 4'd8) begin
-          need_weight_second = 1'b1;
-        end
-        if (5'(age_offset) + 5'(l) >= 5'd16) begin
-          need_history_second = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign issue = run & ~issue_done
-               & (weight_count > {2'd0, need_weight_second})
-               & (history_count > {2'd0, need_history_second})
-               & ((position != 6'd0) | (groups_open != 2'd2));
-
-  assign group_start = issue & (position == 6'd0);
-  assign group_end   = 7'(position) + 7'(LANES) >= 7'd64;
-  assign weight_pop  = issue & (4'(position[2:0]) + 4'(LANES) >= 4'd8);
-  assign history_pop = issue & (5'(position[3:0]) + 5'(LANES) >= 5'd16);
+  assign history_pop = issue & (position[3:0] == 4'd15);
 
   always_ff @(posedge gclk) begin
     if (accepted) begin
@@ -436,133 +345,88 @@ module wcp_predictor #(
       issue_group <= 4'd0;
       issue_done  <= 1'b0;
     end else if (issue) begin
-      if (group_end) begin
-        position    <= 6'd0;
+      position <= position + 6'd1;
+      if (position == 6'd63) begin
         issue_group <= issue_group + 4'd1;
         issue_done  <= (issue_group == 4'd15);
-      end else begin
-        position <= position + 6'(LANES);
       end
     end
   end
 
-  // Groups started and not yet taken at the port. Two at most, so that
-  // the result register is always free when a group completes.
+  // ----------------------------------------------------------------
+  // Complex MAC
+  // ----------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      groups_open <= 2'd0;
-    end else if (pred_tready) begin
-      groups_open <= groups_open + {1'b0, group_start} - {1'b0, pred_tvalid & run};
+      op_valid   <= 1'b0;
+      mult_valid <= 1'b0;
     end else begin
-      groups_open <= groups_open + {1'b0, group_start};
+      op_valid   <= issue;
+      mult_valid <= op_valid;
     end
   end
 
-  // ----------------------------------------------------------------
-  // Lanes
-  // ----------------------------------------------------------------
-  for (genvar l = 0; l < LANES; l++) begin : lane
-    logic [5:0] index;
-    logic [3:0] weight_select;
-    logic [2:0] sample_select;
-
-    assign index         = position + 6'(l);
-    assign weight_select = 4'(position[2:0]) + 4'(l);
-    assign sample_select = 3'((5'(position[3:0]) + 5'(l)) >> 2);
-
-    always_ff @(posedge gclk) begin
-      if (core_rst) begin
-        op_valid[l]   <= 1'b0;
-        mult_valid[l] <= 1'b0;
-        prod_valid[l] <= 1'b0;
-      end else begin
-        op_valid[l]   <= issue & (7'(position) + 7'(l) < 7'd64);
-        mult_valid[l] <= op_valid[l];
-        prod_valid[l] <= mult_valid[l];
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      op_index[l]   <= index;
-      op_weight[l]  <= weight_window[32*weight_select +: 32];
-      op_sample[l]  <= history_window[32*sample_select +: 32];
-      mult_index[l] <= op_index[l];
-      prod_index[l] <= mult_index[l];
-    end
-
-    wcp_cmac16 u_cmac (
-      .clk  (gclk),
-      .a_re (op_sample[l][15:0]),
-      .a_im (op_sample[l][31:16]),
-      .b_re (op_weight[l][15:0]),
-      .b_im (op_weight[l][31:16]),
-      .p_re (prod_re[l]),
-      .p_im (prod_im[l])
-    );
+  always_ff @(posedge gclk) begin
+    op_index   <= position;
+    op_weight  <= wr_rdata[32*position[2:0] +: 32];
+    op_sample  <= history_head[32*position[3:2] +: 32];
+    mult_index <= op_index;
   end
+
+  wcp_cmac16 u_cmac (
+    .clk  (gclk),
+    .a_re (op_sample[15:0]),
+    .a_im (op_sample[31:16]),
+    .b_re (op_weight[15:0]),
+    .b_im (op_weight[31:16]),
+    .p_re (prod_re),
+    .p_im (prod_im)
+  );
 
   // ----------------------------------------------------------------
   // Accumulators
   // ----------------------------------------------------------------
-  // Products of one cycle have consecutive n, so each beam's sum takes
-  // at most one of them. The choice is decoded a stage early, so that
-  // the accumulator loop starts at registers.
-  always_ff @(posedge gclk) begin
-    for (int c = 0; c < 4; c++) begin
-      acc_take[c]  <= 1'b0;
-      acc_lane[c]  <= 2'd0;
-      acc_first[c] <= 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        if (mult_valid[l] && mult_index[l][1:0] == 2'(c)) begin
-          acc_take[c]  <= 1'b1;
-          acc_lane[c]  <= 2'(l);
-          acc_first[c] <= (mult_index[l][5:2] == 4'd0);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      addend_re[c] = prod_re[0];
-      addend_im[c] = prod_im[0];
-      for (int l = 1; l < LANES; l++) begin
-        if (acc_lane[c] == 2'(l)) begin
-          addend_re[c] = prod_re[l];
-          addend_im[c] = prod_im[l];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (acc_take[c]) begin
-        acc_re[c] <= (acc_first[c] ? bias : acc_re[c]) + 40'($signed(addend_re[c]));
-        acc_im[c] <= (acc_first[c] ? bias : acc_im[c]) + 40'($signed(addend_im[c]));
-      end
-    end
-  end
-
-  // Beams 0 and 1 are final one cycle after product 61 and beams 2 and
-  // 3 one cycle after product 63. Each is read before the next group
-  // first writes it.
+  // Products arrive in the order of n, so the four beam sums rotate
+  // through one adder: the front sum takes the product and moves to the
+  // back. The flags are decoded a stage early, so that the accumulator
+  // loop starts at registers.
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      round_low  <= 1'b0;
-      round_high <= 1'b0;
+      sum_take <= 1'b0;
     end else begin
-      round_low  <= 1'b0;
-      round_high <= 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        if (prod_valid[l] && prod_index[l] == 6'd61) begin
-          round_low <= 1'b1;
-        end
-        if (prod_valid[l] && prod_index[l] == 6'd63) begin
-          round_high <= 1'b1;
-        end
-      end
+      sum_take <= mult_valid;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    sum_first <= mult_index[5:2] == 4'd0;
+    sum_last  <= mult_index[5:2] == 4'd15;
+    sum_beam  <= mult_index[1:0];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sum_take) begin
+      for (int c = 0; c < 3; c++) begin
+        acc_re[c] <= acc_re[c+1];
+        acc_im[c] <= acc_im[c+1];
+      end
+      acc_re[3] <= (sum_first ? bias : acc_re[0]) + 40'($signed(prod_re));
+      acc_im[3] <= (sum_first ? bias : acc_im[0]) + 40'($signed(prod_im));
+    end
+  end
+
+  // A beam's sum is final in the cycle after its product of i = 15, and
+  // stays at the back for that cycle.
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= sum_take & sum_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    round_beam <= sum_beam;
   end
 
   // ----------------------------------------------------------------
@@ -579,82 +443,54 @@ module wcp_predictor #(
     return shifted[15:0];
   endfunction
 
-  assign unit_a_re = round_high ? acc_re[2] : acc_re[0];
-  assign unit_a_im = round_high ? acc_im[2] : acc_im[0];
-  assign unit_b_re = round_high ? acc_re[3] : acc_re[1];
-  assign unit_b_im = round_high ? acc_im[3] : acc_im[1];
-
-  assign rounded = {narrow(unit_b_im, shift), narrow(unit_b_re, shift), narrow(unit_a_im, shift), narrow(unit_a_re, shift)};
+  assign rounded = {narrow(acc_im[3], shift), narrow(acc_re[3], shift)};
 
   // ----------------------------------------------------------------
-  // Result register
+  // Output register
   // ----------------------------------------------------------------
-  assign zero_fill   = zero_mode & ~result_valid & ~result_count[4];
-  assign result_fill = round_high | zero_fill;
+  // The rounded beams go straight into the output register. Product 60,
+  // the first of the last round of a group, is not issued while a beat
+  // still waits at the port, so the register is free when the beams of
+  // the group arrive.
+  assign zero_fill = zero_mode & ~pred_tvalid & ~beat_count[4];
+  assign beat_fill = (round_valid & (round_beam == 2'd3)) | zero_fill;
 
+  // Beams are written by a constant loop: a variable part-select on the
+  // left-hand side reads back wrongly in some simulators after Yosys.
   always_ff @(posedge gclk) begin
-    if (zero_fill) begin
-      result_data <= 128'd0;
-    end else if (round_low) begin
-      result_data[63:0] <= rounded;
-    end else if (round_high) begin
-      result_data[127:64] <= rounded;
+    for (int c = 0; c < 4; c++) begin
+      if (zero_fill) begin
+        pred_tdata[32*c +: 32] <= 32'd0;
+      end else if (round_valid && (round_beam == 2'(c))) begin
+        pred_tdata[32*c +: 32] <= rounded;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (accepted) begin
-      result_count <= 5'd0;
-    end else if (result_fill) begin
-      result_count <= result_count + 5'd1;
+      beat_count <= 5'd0;
+    end else if (beat_fill) begin
+      beat_count <= beat_count + 5'd1;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (core_rst) begin
-      result_user <= 6'd0;
-      result_last <= 1'b0;
-    end else if (result_fill) begin
-      result_user <= {busy_user, result_count[3:0]};
-      result_last <= (result_count[3:0] == 4'd15);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (core_rst) begin
-      result_valid <= 1'b0;
-    end else if (pred_tready) begin
-      result_valid <= result_fill;
-    end else begin
-      result_valid <= (result_valid & pred_tvalid) | result_fill;
-    end
-  end
-
-  // ----------------------------------------------------------------
-  // Output register
-  // ----------------------------------------------------------------
   // pred_tready only selects between values prepared from registers.
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       pred_tvalid <= 1'b0;
       pred_tuser  <= 6'd0;
       pred_tlast  <= 1'b0;
-    end else if (pred_tready) begin
-      pred_tvalid <= result_valid;
-      pred_tuser  <= result_user;
-      pred_tlast  <= result_last;
     end else begin
-      pred_tvalid <= pred_tvalid | result_valid;
-      pred_tuser  <= pred_tvalid ? pred_tuser : result_user;
-      pred_tlast  <= pred_tvalid ? pred_tlast : result_last;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (pred_tready) begin
-      pred_tdata <= result_data;
-    end else begin
-      pred_tdata <= pred_tvalid ? pred_tdata : result_data;
+      if (pred_tready) begin
+        pred_tvalid <= beat_fill;
+      end else begin
+        pred_tvalid <= pred_tvalid | beat_fill;
+      end
+      if (beat_fill) begin
+        pred_tuser <= {busy_user, beat_count[3:0]};
+        pred_tlast <= beat_count[3:0] == 4'd15;
+      end
     end
   end
 

@@ -10,7 +10,11 @@ module wcp_rsqrt (
   output logic [4:0]         shift,
   output logic               clamped,
   output logic               done,
-  output logic [16:0]        mantissa
+  output logic [16:0]        mantissa,
+  output logic               mul_load,
+  output logic signed [17:0] mul_a,
+  output logic signed [17:0] mul_b,
+  input  logic signed [35:0] mul_product
 );
 
   // ----------------------------------------------------------------
@@ -103,41 +107,47 @@ module wcp_rsqrt (
   end
 
   // ----------------------------------------------------------------
-  // Shared multiplier
+  // Multiplier steps
   // ----------------------------------------------------------------
-  // One 18x20 product serves the three steps in turn: g0*g0, then
-  // f*g0^2, then g0*(12 - f*g0^2).
-  logic [17:0] mul_a;
-  logic [19:0] mul_b;
-  logic [27:0] part_low;
-  logic [27:0] part_high;
-  logic [37:0] product;
-  logic [17:0] square;
-  logic [19:0] correction;
+  // The three products g0*g0, f*g0^2 and g0*(12 - f*g0^2) are formed in
+  // turn on a signed 18x18 multiplier of the caller, which loads the
+  // operands in phases 0, 3 and 6 and returns each product three cycles
+  // later. f and g0^2 both lie between 1 and 4 and are taken less 2,
+  // and the missing terms of their product are added back as shifts. The
+  // third factor is taken less 8, and g0*8 is added back as a shift. The
+  // table keeps f*g0^2 within 2% of 4, so the reduced factor stays
+  // within 2^13 in magnitude and the updated mantissa below 2^17.
+  logic signed [17:0] fraction_less;
+  logic signed [19:0] rounded;
+  logic signed [17:0] square_less;
+  logic signed [19:0] offset;
+  logic signed [20:0] correction;
 
-  assign square = 18'((product + 38'd32768) >> 16);
+  assign fraction_less = $signed({~fraction[17], fraction[16:0]});
+  assign rounded       = 20'((mul_product + 36'sd32768) >>> 16);
+  assign square_less   = $signed({~rounded[17], rounded[16:0]});
+  assign correction    = {offset, 1'b0} - 21'(rounded);
 
-  // The table keeps f*g0^2 within 2% of 4, so 12 - f*g0^2 stays positive
-  // and below 2^20, and the updated mantissa stays below 2^17.
-  assign correction = 20'd786432 - 20'((product + 38'd32768) >> 16);
-
+  // -(f + g0^2), both less 2, is kept for the third step
   always_ff @(posedge clk) begin
-    if (phase[0]) begin
-      mul_a <= {1'b0, seed};
-      mul_b <= {3'd0, seed};
-    end else if (phase[3]) begin
-      mul_a <= fraction;
-      mul_b <= {2'd0, square};
-    end else if (phase[6]) begin
-      mul_a <= {1'b0, seed_q};
-      mul_b <= correction;
+    if (phase[3]) begin
+      offset <= -(20'(fraction_less) + 20'(square_less));
     end
   end
 
-  always_ff @(posedge clk) begin
-    part_low  <= 28'(mul_a) * 28'(mul_b[9:0]);
-    part_high <= 28'(mul_a) * 28'(mul_b[19:10]);
-    product   <= {part_high, 10'd0} + 38'(part_low);
+  assign mul_load = phase[0] | phase[3] | phase[6];
+
+  always_comb begin
+    if (phase[0]) begin
+      mul_a = $signed({1'b0, seed});
+      mul_b = $signed({1'b0, seed});
+    end else if (phase[3]) begin
+      mul_a = fraction_less;
+      mul_b = square_less;
+    end else begin
+      mul_a = $signed({1'b0, seed_q});
+      mul_b = 18'(correction);
+    end
   end
 
   // ----------------------------------------------------------------
@@ -145,7 +155,7 @@ module wcp_rsqrt (
   // ----------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (phase[9]) begin
-      mantissa <= 17'((product + 38'd262144) >> 19);
+      mantissa <= seed_q + 17'((mul_product + 36'sd262144) >>> 19);
     end
   end
 

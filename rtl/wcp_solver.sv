@@ -513,9 +513,17 @@ module wcp_solver (
   // Each finished sum is written back 16 cycles after its last slot.
   // A read of a word still on its way stalls, and so does a read in the
   // cycle of a write. The last slot of a sum that needs the column's
-  // reciprocal square root waits until the root is due in time. Two
-  // written sums never end in adjacent cycles, because one multiplier
-  // scales the real and then the imaginary part.
+  // reciprocal square root waits until the root is due in time. The
+  // complex MAC takes a product every second cycle, so a slot that uses
+  // it never follows another one directly. Sums therefore never end in
+  // adjacent cycles, and one narrowing path handles the real and then
+  // the imaginary part of each.
+  //
+  // The MAC's multipliers also scale each finished sum, loaded at stage
+  // 12, and form the three products of a reciprocal square root, loaded
+  // at stages 10, 13 and 16 of its pivot sum. A MAC slot that would load
+  // the operand registers in the cycle of such a load, or in the cycle
+  // before it, waits.
   logic       jb_v    [1:16];
   logic [1:0] jb_out  [1:16];
   logic [7:0] jb_dest [1:16];
@@ -523,7 +531,9 @@ module wcp_solver (
   logic       hazard;
   logic       fac_write;
   logic       root_wait;
-  logic       scale_wait;
+  logic       mac_slot;
+  logic       mac_busy;
+  logic       mac_held;
   logic [3:0] root_count;
 
   always_comb begin
@@ -535,8 +545,21 @@ module wcp_solver (
 
   assign fac_write  = jb_v[16] & (jb_out[16] != OUT_RSQRT);
   assign root_wait  = h_last & h_needm & (root_count != 4'd0);
-  assign scale_wait = h_last & (h_out != OUT_RSQRT) & jb_v[1] & (jb_out[1] != OUT_RSQRT);
-  assign issue      = (fifo_count != 2'd0) & ~root_wait & ~scale_wait & ~(h_fac & (fac_write | hazard));
+  assign mac_slot   = h_kind != KIND_FILL;
+  assign mac_held   = (jb_v[7] & (jb_out[7] != OUT_RSQRT)) | (jb_v[8] & (jb_out[8] != OUT_RSQRT))
+                    | (jb_v[5] & (jb_out[5] == OUT_RSQRT)) | (jb_v[6] & (jb_out[6] == OUT_RSQRT))
+                    | (jb_v[8] & (jb_out[8] == OUT_RSQRT)) | (jb_v[9] & (jb_out[9] == OUT_RSQRT))
+                    | (jb_v[11] & (jb_out[11] == OUT_RSQRT)) | (jb_v[12] & (jb_out[12] == OUT_RSQRT));
+  assign issue      = (fifo_count != 2'd0) & ~root_wait & ~(mac_slot & (mac_busy | mac_held))
+                    & ~(h_fac & (fac_write | hazard));
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      mac_busy <= 1'b0;
+    end else begin
+      mac_busy <= issue & mac_slot;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
@@ -746,21 +769,31 @@ module wcp_solver (
   // ----------------------------------------------------------------
   // Complex MAC
   // ----------------------------------------------------------------
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
+  logic signed [39:0] acc_sum;
+  logic               direct_load;
+  logic signed [17:0] direct_a_first;
+  logic signed [17:0] direct_a_second;
+  logic signed [17:0] direct_b;
+  logic signed [35:0] product_first;
+  logic signed [35:0] product_second;
 
   wcp_cmac18 u_cmac (
-    .clk      (gclk),
-    .rst      (core_rst),
-    .in_valid (sl_v[4] & (sl_kind[4] != KIND_FILL)),
-    .in_first (sl_kind[4] == KIND_INIT),
-    .in_conj  (sl_yconj[4]),
-    .x_re     (x_re),
-    .x_im     (x_im),
-    .y_re     (y_re),
-    .y_im     (y_im),
-    .acc_re   (acc_re),
-    .acc_im   (acc_im)
+    .clk             (gclk),
+    .rst             (core_rst),
+    .in_valid        (sl_v[4] & (sl_kind[4] != KIND_FILL)),
+    .in_first        (sl_kind[4] == KIND_INIT),
+    .in_conj         (sl_yconj[4]),
+    .x_re            (x_re),
+    .x_im            (x_im),
+    .y_re            (y_re),
+    .y_im            (y_im),
+    .sum             (acc_sum),
+    .direct_load     (direct_load),
+    .direct_a_first  (direct_a_first),
+    .direct_a_second (direct_a_second),
+    .direct_b        (direct_b),
+    .product_first   (product_first),
+    .product_second  (product_second)
   );
 
   // ----------------------------------------------------------------
@@ -772,6 +805,9 @@ module wcp_solver (
   logic        rs_clamped;
   logic        rs_done;
   logic [16:0] rs_mantissa;
+  logic        rs_mul_load;
+  logic signed [17:0] rs_mul_a;
+  logic signed [17:0] rs_mul_b;
   logic [3:0]  rs_pivot;
   logic [4:0]  shift_file [0:15];
   logic [16:0] root_file  [0:15];
@@ -782,12 +818,16 @@ module wcp_solver (
     .clk         (gclk),
     .rst         (core_rst),
     .start       (rs_start),
-    .value       (acc_re),
+    .value       (acc_sum),
     .shift_valid (rs_shift_valid),
     .shift       (rs_shift),
     .clamped     (rs_clamped),
     .done        (rs_done),
-    .mantissa    (rs_mantissa)
+    .mantissa    (rs_mantissa),
+    .mul_load    (rs_mul_load),
+    .mul_a       (rs_mul_a),
+    .mul_b       (rs_mul_b),
+    .mul_product (product_first)
   );
 
   always_ff @(posedge gclk) begin
@@ -809,12 +849,12 @@ module wcp_solver (
   // Scale by the reciprocal pivot
   // ----------------------------------------------------------------
   // acc * 2^er_j / 2^16 is narrowed first (shift q + 1 = 16 - er_j),
-  // then multiplied by the mantissa and narrowed again by 16.
+  // then multiplied by the mantissa and narrowed again by 16. The real
+  // part of a sum passes at stage 9 and its imaginary part at stage 10,
+  // so the shift is fetched at stage 8 and held for both.
   logic [4:0]         sum_shift;
-  logic signed [39:0] sum_re_shifted;
-  logic signed [39:0] sum_im_shifted;
-  logic signed [19:0] n1_re;
-  logic signed [19:0] n1_im;
+  logic signed [39:0] sum_shifted;
+  logic signed [19:0] n1;
 
   function automatic logic signed [19:0] clamp20(input logic signed [39:0] value);
     if ((&value[39:19]) | (~|value[39:19])) begin
@@ -823,13 +863,16 @@ module wcp_solver (
     return value[39] ? 20'sh80000 : 20'sh7FFFF;
   endfunction
 
-  assign sum_shift      = shift_file[jb_pivot[9]];
-  assign sum_re_shifted = acc_re >>> sum_shift;
-  assign sum_im_shifted = acc_im >>> sum_shift;
+  always_ff @(posedge gclk) begin
+    if (jb_v[8]) begin
+      sum_shift <= shift_file[jb_pivot[8]];
+    end
+  end
+
+  assign sum_shifted = acc_sum >>> sum_shift;
 
   always_ff @(posedge gclk) begin
-    n1_re <= clamp20(sum_re_shifted);
-    n1_im <= clamp20(sum_im_shifted);
+    n1 <= clamp20(sum_shifted);
   end
 
   function automatic logic signed [17:0] saturate18(input logic signed [20:0] value);
@@ -843,69 +886,64 @@ module wcp_solver (
     return (&top) | (~|top);
   endfunction
 
-  logic signed [20:0] n1_re_half;
-  logic signed [20:0] n1_im_half;
-  logic signed [20:0] t_re_wide;
-  logic signed [20:0] t_im_wide;
-  logic signed [17:0] t_re;
-  logic signed [17:0] t_im;
+  logic signed [20:0] n1_half;
+  logic signed [20:0] t_wide;
+  logic signed [17:0] t;
   logic               t_clip;
 
-  assign n1_re_half = 21'(n1_re) + 21'sd1;
-  assign n1_im_half = 21'(n1_im) + 21'sd1;
-  assign t_re_wide  = n1_re_half >>> 1;
-  assign t_im_wide  = n1_im_half >>> 1;
+  assign n1_half = 21'(n1) + 21'sd1;
+  assign t_wide  = n1_half >>> 1;
 
   always_ff @(posedge gclk) begin
-    t_re   <= saturate18(t_re_wide);
-    t_im   <= saturate18(t_im_wide);
-    t_clip <= ~fits18(t_re_wide[20:17]) | ~fits18(t_im_wide[20:17]);
+    t      <= saturate18(t_wide);
+    t_clip <= ~fits18(t_wide[20:17]);
   end
 
-  // The real part enters the multiplier with the sum at stage 11 and the
-  // imaginary part one cycle later from its holding register.
+  // Both parts of a sum enter the MAC's multipliers together at stage
+  // 12, the real part from its holding register. A reciprocal square
+  // root starts at stage 9 of a pivot sum, and every sum scaled near
+  // that time ended at least four cycles before the pivot's last slot
+  // or waits for its root, so the two loads never meet.
+  logic               scale_load;
   logic               scale_first;
-  logic               scale_second;
-  logic signed [17:0] scale_part;
-  logic signed [17:0] scale_hold;
+  logic signed [17:0] t_hold;
   logic signed [17:0] scale_root;
-  logic               scale_clip;
-  logic [2:0]         clip_pipe;
+  logic [3:0]         clip_pipe;
 
-  assign scale_first  = jb_v[11] & (jb_out[11] != OUT_RSQRT);
-  assign scale_second = jb_v[12] & (jb_out[12] != OUT_RSQRT);
+  assign scale_first = jb_v[11] & (jb_out[11] != OUT_RSQRT);
+  assign scale_load  = jb_v[12] & (jb_out[12] != OUT_RSQRT);
 
   always_ff @(posedge gclk) begin
-    scale_part <= scale_second ? scale_hold : t_re;
-    scale_hold <= t_im;
-    scale_clip <= t_clip;
-    clip_pipe  <= {clip_pipe[1:0], scale_clip};
+    t_hold    <= t;
+    clip_pipe <= {clip_pipe[2:0], t_clip};
     if (scale_first) begin
       scale_root <= $signed({1'b0, root_file[jb_pivot[11]]});
     end
   end
 
-  logic signed [35:0] product;
-  logic signed [35:0] product_half;
-  logic signed [20:0] out_wide;
-  logic               out_clip;
-  logic               re_clip;
+  assign direct_load     = scale_load | rs_mul_load;
+  assign direct_a_first  = scale_load ? t_hold : rs_mul_a;
+  assign direct_a_second = t;
+  assign direct_b        = scale_load ? scale_root : rs_mul_b;
+
+  function automatic logic signed [20:0] scaled(input logic signed [35:0] value);
+    logic signed [35:0] half;
+    half = value + 36'sd32768;
+    return 21'(half >>> 16);
+  endfunction
+
+  logic signed [20:0] out_re_wide;
+  logic signed [20:0] out_im_wide;
   logic               wr_clip;
 
-  wcp_mul18 u_scale (.clk(gclk), .a(scale_part), .b(scale_root), .product(product));
-
-  assign product_half = product + 36'sd32768;
-  assign out_wide     = 21'(product_half >>> 16);
-  assign out_clip     = ~fits18(out_wide[20:17]);
+  assign out_re_wide = scaled(product_first);
+  assign out_im_wide = scaled(product_second);
 
   always_ff @(posedge gclk) begin
-    if (jb_v[14] & (jb_out[14] != OUT_RSQRT)) begin
-      wr_re   <= saturate18(out_wide);
-      re_clip <= out_clip;
-    end
     if (jb_v[15] & (jb_out[15] != OUT_RSQRT)) begin
-      wr_im   <= saturate18(out_wide);
-      wr_clip <= clip_pipe[2] | re_clip | out_clip;
+      wr_re   <= saturate18(out_re_wide);
+      wr_im   <= saturate18(out_im_wide);
+      wr_clip <= clip_pipe[2] | clip_pipe[3] | ~fits18(out_re_wide[20:17]) | ~fits18(out_im_wide[20:17]);
     end
   end
 
