@@ -169,7 +169,7 @@ module wcp_predictor #(
   // ----------------------------------------------------------------
   // Clock gate
   // ----------------------------------------------------------------
-  assign gate_enable = req_valid | accepted | busy | (req_ready ^ ready_next);
+  assign gate_enable = accepted | busy;
 
   wcp_clock_gate u_gate (
     .clk        (clk),
@@ -182,9 +182,12 @@ module wcp_predictor #(
   // ----------------------------------------------------------------
   // Request port
   // ----------------------------------------------------------------
+  // The port registers run on the free clock, so that req_valid never
+  // reaches the clock gate, whose clock arrives a whole subtree ahead of
+  // the registers.
   assign ready_next = ~core_rst & ~core_rst_early & ~busy & ~accepted & ~(req_valid & req_ready);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (core_rst) begin
       req_ready <= 1'b0;
       accepted  <= 1'b0;
@@ -194,7 +197,7 @@ module wcp_predictor #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     accepted_user <= req_user;
   end
 

@@ -71,7 +71,7 @@ module wcp_srs_ingest (
   // ----------------------------------------------------------------
   // Clock gate
   // ----------------------------------------------------------------
-  assign gate_enable = srs_tvalid | in_valid | write | ing_we | commit | drop | (srs_tready ^ ready_next);
+  assign gate_enable = in_valid | write | ing_we | commit | drop | (srs_tready ^ ready_next);
 
   wcp_clock_gate u_gate (
     .clk        (clk),
@@ -84,7 +84,9 @@ module wcp_srs_ingest (
   // ----------------------------------------------------------------
   // Port registers
   // ----------------------------------------------------------------
-  always_ff @(posedge gclk) begin
+  // These run on the free clock, so that srs_tvalid never reaches the
+  // clock gate, whose clock arrives a whole subtree ahead of the registers.
+  always_ff @(posedge clk) begin
     if (core_rst) begin
       in_valid <= 1'b0;
     end else begin
@@ -92,7 +94,7 @@ module wcp_srs_ingest (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     in_data <= srs_tdata;
     in_user <= srs_tuser;
     in_last <= srs_tlast;
