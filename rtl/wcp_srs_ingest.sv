@@ -71,7 +71,7 @@ module wcp_srs_ingest (
   // ----------------------------------------------------------------
   // Clock gate
   // ----------------------------------------------------------------
-  assign gate_enable = in_valid | write | ing_we | commit | drop | (srs_tready ^ ready_next);
+  assign gate_enable = in_valid | (count != 3'd0) | ing_we | commit | drop;
 
   wcp_clock_gate u_gate (
     .clk        (clk),
@@ -122,7 +122,6 @@ module wcp_srs_ingest (
       read_ptr   <= 2'd0;
       write_ptr  <= 2'd0;
       count      <= 3'd0;
-      srs_tready <= 1'b0;
     end else begin
       if (in_valid) begin
         write_ptr <= write_ptr + 2'd1;
@@ -131,6 +130,15 @@ module wcp_srs_ingest (
         read_ptr <= read_ptr + 2'd1;
       end
       count      <= count_next;
+    end
+  end
+
+  // Ready runs on the free clock, so that the gate enable never waits
+  // for the compare behind ready_next.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      srs_tready <= 1'b0;
+    end else begin
       srs_tready <= ready_next;
     end
   end
