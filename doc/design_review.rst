@@ -12,10 +12,9 @@ design review, and rows S1 to S4 the findings of a second review. Each row
 gives the failing case, its severity, the fix now in the specification or the
 reason for none, and the run that covers it.
 
-The runs are planned and none has been run yet, so the last column names what
-covers a finding, not a result. ``test=...`` names a run of the testbench,
-``signoff ...`` a check of the sign-off command, and ``flow ...`` a script of
-the flow.
+The last column names what covers a finding, not its result. ``test=...``
+names a run of the testbench, ``signoff ...`` a check of the sign-off
+command, and ``flow ...`` a script of the flow.
 
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | Id  | Severity | Failing case                             | Fix or reason for none                 | Covered by                      |
@@ -83,8 +82,10 @@ the flow.
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | R10 | serious  | A cell limit of 96,000 lets the size     | The limit is 64,000 cells, so the      | ``signoff size``                |
 |     |          | check pass 144,000 synthesized cells,    | ceiling of 1.5 times is twice the      |                                 |
-|     |          | three times the estimate.                | estimate. ``LANES`` steers the placed  |                                 |
-|     |          |                                          | count to 48,000.                       |                                 |
+|     |          | three times the estimate.                | estimate. One predictor lane, chosen   |                                 |
+|     |          |                                          | at trial synthesis, and a smaller      |                                 |
+|     |          |                                          | datapath bring the synthesized count   |                                 |
+|     |          |                                          | within the ceiling.                    |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | R11 | serious  | At about 3.2 W/mm2 and a staggered 50 um | Two rows of each rail over the strip,  | ``flow ir_floorplan``,          |
 |     |          | bump array with one row for each rail,   | each bump modelled as its pad on the   | ``signoff ir``                  |
@@ -100,10 +101,12 @@ the flow.
 |     |          | by about 140 ps, against a window of 94  |                                        |                                 |
 |     |          | ps.                                      |                                        |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
-| R13 | minor    | The prediction goal of 32 cycles is the  | The goal is reset to ceil(64/LANES)    | ``signoff goals``               |
-|     |          | two-lane figure. At one lane a correct   | once the first synthesis fixes         |                                 |
-|     |          | design fails it, and at three it is too  | ``LANES``.                             |                                 |
-|     |          | easy.                                    |                                        |                                 |
+| R13 | minor    | The prediction goal of 32 cycles is the  | The goal is to be reset to             | ``signoff goals``               |
+|     |          | two-lane figure. At one lane a correct   | ceil(64/lanes) once trial synthesis    |                                 |
+|     |          | design fails it, and at three it is too  | fixes the lane count. One lane was     |                                 |
+|     |          | easy.                                    | chosen, which gives 64 cycles, and the |                                 |
+|     |          |                                          | locked goal of 32 is listed as open    |                                 |
+|     |          |                                          | until it is reset.                     |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | S1  | serious  | Occasions 0 to 4 fill the five slots. A  | A sixth history slot, so that an       | ``test=commit_during_predict``, |
 |     |          | prediction latches occasions 1 to 4,     | occasion being received has a free     | ``test=backpressure``           |

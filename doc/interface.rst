@@ -248,11 +248,12 @@ specification, section 5.
 An accepted request returns 16 beats, groups 0 to 15, with ``tuser`` =
 {user, group} and ``tlast`` on group 15. Each beat holds pred_c for beams
 c = 0 to 3, computed as in the specification, section 5.9, from the weights
-and the history as they stood in the accept cycle. All beats of a prediction
+and the history as they stood in the accept cycle, which is the cycle after
+the edge at which the request is transferred. All beats of a prediction
 use the same weights and the same four occasions. Ages at or beyond the
 user's depth read as zero. While ``pred_tready`` stays 1, the beats follow one
-another every ceil(64/LANES) cycles (64 at one lane, the value of ``LANES``). The delay from the
-accept to the first beat is not specified.
+another every 64 cycles, which is ceil(64/lanes) for the block's one complex
+MAC lane. The delay from the accept to the first beat is not specified.
 
 A request for a user whose weights are not valid in the accept cycle returns
 16 beats with ``tdata`` = 0, the same ``tuser`` and ``tlast``, and raises
@@ -475,9 +476,12 @@ Each row gives the outcome, or states that the order is free.
 |                                      | waits until the prediction's last beat has been transferred, |
 |                                      | and the SRS stream stalls behind it.                         |
 +--------------------------------------+--------------------------------------------------------------+
-| A request and a commit of the same   | The request sees the state before the commit. A commit is    |
-| user in the same cycle               | made when the ``tlast`` beat leaves the skid buffer, one or  |
-|                                      | more cycles after its transfer.                              |
+| A request and a commit of the same   | A request transferred at the edge at which the commit is     |
+| user in the same cycle               | made sees the new state, because its accept cycle follows    |
+|                                      | that edge (section 5.3). One transferred at an earlier edge  |
+|                                      | sees the state before the commit. A commit is made when the  |
+|                                      | ``tlast`` beat leaves the skid buffer, one or more cycles    |
+|                                      | after its transfer.                                          |
 +--------------------------------------+--------------------------------------------------------------+
 | The end of a refresh of user u       | The prediction uses the weights latched at its accept for    |
 | during a prediction of u             | all 16 groups. The solver writes the bank that the           |
@@ -485,8 +489,10 @@ Each row gives the outcome, or states that the order is free.
 |                                      | been transferred, so a held ``pred_tready`` delays this      |
 |                                      | refresh and every refresh behind it.                         |
 +--------------------------------------+--------------------------------------------------------------+
-| A request and the end of a refresh   | The request sees the weights and the valid state from before |
-| of the same user in the same cycle   | that refresh.                                                |
+| A request and the end of a refresh   | A request transferred at the edge at which the new weights   |
+| of the same user in the same cycle   | become valid sees them and the new valid state. One          |
+|                                      | transferred at an earlier edge sees those from before that   |
+|                                      | refresh.                                                     |
 +--------------------------------------+--------------------------------------------------------------+
 | A request for a user without valid   | 16 beats of zeros, groups 0 to 15, ``tlast`` on group 15.    |
 | weights                              | ``NO_WEIGHTS`` is set and NOWEIGHTS_COUNT counts.            |
@@ -594,8 +600,7 @@ the expected values is in the specification, section 5.
 |                   | 28,000 cycles from the first ``tlast`` for four users back to back.      |
 |                   | REFRESH_LATENCY_u reports each.                                          |
 +-------------------+--------------------------------------------------------------------------+
-| Prediction rate   | One beat every ceil(64/LANES) cycles in steady state while               |
-|                   | ``pred_tready`` is 1.                                                    |
+| Prediction rate   | One beat every 64 cycles in steady state while ``pred_tready`` is 1.     |
 +-------------------+--------------------------------------------------------------------------+
 | Reset             | No transfer on any port while the logic behind it is in reset. No        |
 |                   | control output is unknown once the reset has acted.                      |

@@ -40,9 +40,9 @@ runs on request. Both read the history. The stages are listed below.
 
 The block is built on ASAP7 and closes at 1.0625 GHz at the SS corner
 (0.63 V, 100 C). It holds six memories, built from ten SRAM macros, and about
-48,000 placed cells. Figures in this specification are plans and estimates.
-No synthesis, layout, IR or bench run has been made yet, and all figures that
-rest on the SRAM abstracts or on cell counts are estimates.
+48,000 placed cells. Figures in this specification are plans and estimates
+unless they are called measured, and all figures that rest on the SRAM
+abstracts are estimates.
 
 2 Units
 =======
@@ -50,53 +50,77 @@ rest on the SRAM abstracts or on cell counts are estimates.
 The block has eight units. Each is a separate module tree with a clock
 gate (``wcp_clock_gate``, a wrapper of ``ICGx2_ASAP7_75t_R``).
 
-+---------------------------+------------------------------------------+------------------------------+------------+
-| Unit                      | Function                                 | Datapath                     | Cells      |
-|                           |                                          |                              | (estimate) |
-+===========================+==========================================+==============================+============+
-| ``wcp_srs_ingest``        | accepts beats, writes each at its        | 4-entry skid buffer, group   | 1,500      |
-| (``u_srs_ingest``)        | group's address, commits an occasion on  | mask per user                |            |
-|                           | ``tlast`` with a full group mask, drops  |                              |            |
-|                           | and counts an incomplete one, queues the |                              |            |
-|                           | user for refresh                         |                              |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_history``           | wrapper of ``hist0`` and ``hist1``,      | registered macro pins        | 1,500      |
-| (``u_history``)           | per-macro arbitration                    |                              |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_cov_update``        | group average of zz^H and the            | 4 complex MACs 16x16 to 32   | 15,000     |
-| (``u_cov_update``)        | exponential update of R                  | bits, 16 accumulators of 40  |            |
-|                           |                                          | bits                         |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_cov_store``         | wrapper of ``cov0`` and ``cov1``, one    | registered macro pins        | 1,500      |
-| (``u_cov_store``)         | client at a time                         |                              |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_solver``            | block exponent, diagonal load, Cholesky, | 1 complex MAC 18x18 with     | 10,000     |
-| (``u_solver``)            | forward and back substitution,           | 40-bit accumulation,         |            |
-|                           | quantization, owns ``fac``               | reciprocal square root,      |            |
-|                           |                                          | 16-entry row cache           |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_weight_store``      | wrapper of ``wts``, active bank, shifts  | registered macro pins        | 1,500      |
-| (``u_weight_store``)      | and weights_valid per user               |                              |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_predictor``         | applies a user's weights to each group's | ``LANES`` complex MACs 16x16 | 8,000      |
-| (``u_predictor``)         | newest four occasions                    | (planned 2)                  |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
-| ``wcp_ctrl`` (``u_ctrl``) | AXI4-Lite registers, reset pipelines,    | control only                 | 2,500      |
-|                           | command crossing, refresh queue and      |                              |            |
-|                           | sequencer, status and counters           |                              |            |
-+---------------------------+------------------------------------------+------------------------------+------------+
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| Unit                      | Function                                 | Datapath                         | Cells,   | Cells,      |
+|                           |                                          |                                  | plan     | synthesized |
++===========================+==========================================+==================================+==========+=============+
+| ``wcp_srs_ingest``        | accepts beats, writes each at its        | 4-entry skid buffer, group mask  | 1,500    | 3,900       |
+| (``u_srs_ingest``)        | group's address, commits an occasion on  | per user                         |          |             |
+|                           | ``tlast`` with a full group mask, drops  |                                  |          |             |
+|                           | and counts an incomplete one, queues the |                                  |          |             |
+|                           | user for refresh                         |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_history``           | wrapper of ``hist0`` and ``hist1``,      | registered macro pins            | 1,500    | 1,900       |
+| (``u_history``)           | per-macro arbitration                    |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_cov_update``        | group average of zz^H and the            | 4 complex MACs 16x16 to 33 bits, | 15,000   | 43,000      |
+| (``u_cov_update``)        | exponential update of R                  | 4 complex accumulators of 40     |          |             |
+|                           |                                          | bits                             |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_cov_store``         | wrapper of ``cov0`` and ``cov1``, one    | registered macro pins            | 1,500    | 1,900       |
+| (``u_cov_store``)         | client at a time                         |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_solver``            | block exponent, diagonal load, Cholesky, | 1 complex MAC on two 18x18       | 10,000   | 25,500      |
+| (``u_solver``)            | forward and back substitution,           | multipliers with 40-bit          |          |             |
+|                           | quantization, owns ``fac``               | accumulation, which also scale   |          |             |
+|                           |                                          | the results and form the         |          |             |
+|                           |                                          | reciprocal square root, 15-entry |          |             |
+|                           |                                          | row cache                        |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_weight_store``      | wrapper of ``wts``, active bank, shifts  | registered macro pins            | 1,500    | 1,900       |
+| (``u_weight_store``)      | and weights_valid per user               |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_predictor``         | applies a user's weights to each group's | 1 complex MAC 16x16 (one lane),  | 8,000    | 14,300      |
+| (``u_predictor``)         | newest four occasions                    | one pair of 40-bit adders for    |          |             |
+|                           |                                          | the four beam sums               |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| ``wcp_ctrl`` (``u_ctrl``) | AXI4-Lite registers, reset pipelines,    | control only                     | 2,500    | 2,500       |
+|                           | command crossing, refresh queue and      |                                  |          |             |
+|                           | sequencer, status and counters           |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
+| Top level                 | logic of ``wcp_history``,                |                                  |          | 1,300       |
+|                           | ``wcp_cov_store`` and                    |                                  |          |             |
+|                           | ``wcp_weight_store`` outside their SRAM  |                                  |          |             |
+|                           | wrappers, which synthesis merged into    |                                  |          |             |
+|                           | the top                                  |                                  |          |             |
++---------------------------+------------------------------------------+----------------------------------+----------+-------------+
 
-The sum is 41,500 cells. Repair, hold buffering and the clock tree add about
-6,000, which gives the placed target of about 48,000. ``LANES`` (in
-``wcp_pkg``) is the parameter that moves area most. It is planned at 2 and may
-be set from 1 to 3 after the first synthesis, to bring the placed count
-nearest 48,000. The size limit is 64,000 cells. The size check's ceiling of
-1.5 times (96,000 synthesized cells) is then twice the estimate, which allows
-for synthesis settings alone moving the count by about half.
+The plan column sums to 41,500 cells. Repair, hold buffering and the clock
+tree add about 6,000, which gives the placed target of about 48,000. The size
+limit is 64,000 cells. The size check's ceiling of 1.5 times (96,000
+synthesized cells, buffers and ties aside) is then twice the estimate, which
+allows for synthesis settings alone moving the count by about half.
 
-The first synthesis gave 102,721 logic cells at two lanes and 94,620 at one,
-about twice the estimates above, because each 16x16 complex product maps to
-about 5,000 ASAP7 cells. ``LANES`` is therefore 1.
+The requirement names the predictor's number of complex MAC lanes as the
+parameter that moves area most. It plans two lanes and accepts one to three
+after trial synthesis, a group then taking ceil(64/lanes) cycles. The first
+synthesis gave 102,721 logic cells at two lanes and 94,620 at one, about twice
+the plan, because each 16x16 complex product mapped to about 5,000 ASAP7
+cells. One lane was therefore chosen, and the predictor is built for one lane
+without a lane parameter. With the Booth multipliers and the ABC area script
+that the flow needs for timing, the count then rose to 115,620.
+
+The datapath was then made smaller, with the same results and prediction rate.
+Each 16x16 complex product sums both products of a part in one carry-save tree
+(section 7). The solver's complex MAC runs on two 18x18 multipliers, which
+also scale its results and form the reciprocal square root, so a refresh takes
+about 5,770 cycles (section 3.6). The predictor reads its weights straight
+from the weight store and writes its beams straight into ``pred_tdata``. On
+the present RTL the size check measured 70,289 logic cells (74,619
+synthesized), within the ceiling but still about 1.7 times the plan's 41,500.
+The last column gives the cells of each unit from a synthesis with the same
+settings that keeps the unit boundaries, 96,146 in all. Flat synthesis
+optimizes across the boundaries and gives fewer cells.
 
 3 Operation and timing
 ======================
@@ -147,10 +171,27 @@ A request is accepted when the predictor is idle. It latches the user, the
 user's active bank and shift X, ``weights_valid``, the newest slot and the
 depth. For each group 0 to 15 the predictor reads ages 0 to 3 from the history
 (ages at or beyond the depth are taken as zero) and the eight weight words,
-and makes 64 complex MACs on ``LANES`` lanes. A group takes ceil(64/LANES)
-cycles in steady state, which is 64 at one lane and 1,024 for a request. A
-request for a user without valid weights returns 16 beats of zeros and raises
-``NO_WEIGHTS``.
+and makes 64 complex MACs on its one lane (section 2). A group therefore
+takes 64 cycles in steady state, and a request of 16 groups 1,024.
+
+The complex MAC takes one product a cycle. Product n = 4i + c of a group takes
+weight n mod 8 of word n div 8 straight from the read data register of the
+weight store, which holds a word until the next read. The next word is read
+with product 4 of the current one and arrives after its product 7 has been
+issued. History words pass a buffer of two words. Products arrive in the order
+of n, so the four beam sums rotate through one pair of 40-bit adders (real and
+imaginary), and one pair of narrowing circuits rounds each sum once its
+product of i = 15 has been added. Each beam is written straight into
+``pred_tdata``, and the beat becomes valid with beam 3.
+
+Product 60 of a group, the first that completes a beam, is not issued while
+the previous beat still waits at the port. While ``pred_tready`` is held low
+the predictor therefore stops four products before the end of the next
+group, and continues when the waiting beat is taken. The rate at
+``pred_tready`` = 1 is not affected.
+
+A request for a user without valid weights returns 16 beats of zeros and
+raises ``NO_WEIGHTS``.
 
 3.4 Arbitration
 ---------------
@@ -181,20 +222,26 @@ The stages below set the latencies that the cycle budget uses.
 +==========================================+==================================================+
 | SRAM wrapper read                        | request in cycle t, read data valid in cycle t+3 |
 +------------------------------------------+--------------------------------------------------+
-| 16x16 complex multiplier (update,        | 2 pipeline stages                                |
+| 16x16 complex multiplier (update,        | 2 pipeline stages, one product a cycle           |
 | predictor)                               |                                                  |
 +------------------------------------------+--------------------------------------------------+
-| 18x18 complex multiplier (solver)        | 3 pipeline stages                                |
+| 18x18 complex multiplier (solver)        | 3 pipeline stages, one product every second      |
+|                                          | cycle, imaginary part one cycle after the real   |
+|                                          | part                                             |
 +------------------------------------------+--------------------------------------------------+
 | Group accumulator (update)               | 1 cycle, 40 bits, adds back to back              |
 +------------------------------------------+--------------------------------------------------+
-| Reciprocal square root (table and Newton | about 9 cycles                                   |
-| step)                                    |                                                  |
+| Reciprocal square root (table and Newton | 11 cycles, its three products on the solver's    |
+| step)                                    | multipliers                                      |
 +------------------------------------------+--------------------------------------------------+
-| Cholesky column (drain and reciprocal    | about 25 cycles                                  |
-| square root)                             |                                                  |
+| Solver sum to its scaled result          | 16 cycles from the last term to the write into   |
+|                                          | ``fac``                                          |
 +------------------------------------------+--------------------------------------------------+
-| Predictor                                | ceil(64/LANES) cycles a group in steady state    |
+| Cholesky column recurrence               | the last term of each sum that needs the         |
+|                                          | column's reciprocal square root issues at least  |
+|                                          | 10 cycles after the pivot's last term            |
++------------------------------------------+--------------------------------------------------+
+| Predictor                                | 64 cycles a group in steady state (one lane)     |
 +------------------------------------------+--------------------------------------------------+
 | Weight write path, solver to ``wts``     | 2 register stages                                |
 +------------------------------------------+--------------------------------------------------+
@@ -215,26 +262,43 @@ Drain, latency and lost-grant allowances are estimates.
 |                           | with a and b normalized as the factorization reads |                |
 |                           | them                                               |                |
 +---------------------------+----------------------------------------------------+----------------+
-| Cholesky                  | 680 complex MACs, 16 columns of about 25 cycles of | 1,100          |
-|                           | drain and reciprocal square root                   |                |
+| Cholesky                  | 680 complex MACs and 136 initial terms, one every  | 1,850          |
+|                           | second cycle, waits for 16 reciprocal square roots |                |
 +---------------------------+----------------------------------------------------+----------------+
-| Substitution              | 2 x 480 complex MACs, row latency                  | 1,200          |
+| Substitution              | 2 x 480 complex MACs and 128 initial terms, one    | 2,450          |
+|                           | every second cycle, 120 row cache fills, row       |                |
+|                           | latency                                            |                |
 +---------------------------+----------------------------------------------------+----------------+
-| Quantization and write    | exponent search over 64 results, 8 writes          | 100            |
+| Quantization and write    | 64 results read back, quantized and packed into 8  | 100            |
+|                           | writes                                             |                |
 +---------------------------+----------------------------------------------------+----------------+
-| Total without lost grants |                                                    | 3,770          |
+| Total without lost grants |                                                    | 5,770          |
 +---------------------------+----------------------------------------------------+----------------+
 | Lost history grants       | up to 48 ingest writes and 256 predictor reads     | 300            |
 +---------------------------+----------------------------------------------------+----------------+
-| Worst case                |                                                    | 4,070 of 7,000 |
+| Worst case                |                                                    | 6,070 of 7,000 |
 +---------------------------+----------------------------------------------------+----------------+
 
 The update makes 960 MAC cycles (15 blocks, 4 rows and 16 groups), with the
 group innermost so that each accumulator adds back to back. The Cholesky
 factorization needs 120 pivot terms and 560 off-diagonal terms. Each
-substitution needs 480 MACs (120 per right-hand column). Lost grants are
-bounded by the other three users' beats (48) and by the predictor's four reads
-a group during up to four requests (256).
+substitution needs 480 MACs (120 per right-hand column). Every sum of the
+solver also starts with one initial term, which passes the complex MAC like
+a product. The solver's multipliers also scale each of the 248 results, which
+holds the complex MAC for about one cycle each. Lost grants are bounded by the
+other three users' beats (48) and by the predictor's four reads a group during
+up to four requests (256).
+
+The solver takes the forward substitution of row j in the same pass as
+column j of the factor, so that both use the cached row. The table splits
+that pass by its work. In the workload simulation of the present RTL the
+solver's phases took the same time in every refresh: 65 cycles for the
+exponent scan, 2,994 for the factor pass with the forward substitution,
+1,288 for the back substitution and its drain, and 113 for quantization and
+write. The update took 1,236 to 1,325 cycles at full depth. The workload run
+reports 5,711 cycles for the longest refresh that started with the engine
+free (``FIGURE refresh_cycles``), counted from the user's last beat to the
+register read that saw the refresh end.
 
 3.7 Reading of the refresh bound
 --------------------------------
@@ -251,9 +315,11 @@ Measured from the last beat of each user, the back-to-back case does not meet
 With last beats 16 cycles apart and a refresh of T cycles, user n (0 to 3)
 finishes (n + 1) T - 16 n cycles after its last beat. The design review
 computed this at 3,700 cycles a refresh, which gives about 3,700, 7,384,
-11,068 and 14,752 cycles. At the estimate of section 3.6 (3,770 cycles) it
-gives about 3,770, 7,524, 11,278 and 15,032 cycles, and all four users finish
-within about 15,100 cycles of the first last beat. A literal reading would need
+11,068 and 14,752 cycles. At the estimate of section 3.6 (5,770 cycles) it
+gives about 5,770, 11,524, 17,278 and 23,032 cycles, and all four users finish
+within about 23,100 cycles of the first last beat. The workload run measured
+5,711, 11,439, 17,167 and 22,895 cycles, and 22,943 cycles from the first last
+beat (``FIGURE refresh_all_cycles``). A literal reading would need
 four users within about 7,050 cycles, which the single-port factor store
 cannot give.
 
@@ -737,12 +803,38 @@ budgets leave the following time inside the block.
 | ``*`` (shift)         | both         | 3,000 ps  | ample    | ample       |
 +-----------------------+--------------+-----------+----------+-------------+
 
-Each 16x16 multiplier has two stages and each 18x18 multiplier three, which
-keeps their paths within the register-to-register budget. The group
-accumulator is a one-cycle 40-bit loop (an adder and its hold multiplexer),
-which must fit the register-to-register budget in one cycle. The reset
-``core_rst`` reaches all ``clk`` flops and clock gates in a full cycle through
-a buffer tree.
+The multipliers are built as listed below. Their stages keep every path
+within the register-to-register budget.
+
++----------------+-------------------------+-------+-------------------------------------------+-------------------+
+| Module         | Used in                 | Count | Structure                                 | Stages            |
++================+=========================+=======+===========================================+===================+
+| ``wcp_cmac16`` | ``cov_update`` (4),     | 5     | each part of a x conj(b) is the sum of    | 2                 |
+|                | ``predictor`` (1)       |       | two radix-4 Booth products, reduced in    |                   |
+|                |                         |       | one carry-save tree of 17 rows to three   |                   |
+|                |                         |       | rows, which are registered. The second    |                   |
+|                |                         |       | stage adds them with one carry-propagate  |                   |
+|                |                         |       | adder a part.                             |                   |
++----------------+-------------------------+-------+-------------------------------------------+-------------------+
+| ``wcp_mul18``  | ``solver``, inside      | 2     | three 18x6 partial products, registered,  | 3, with the       |
+|                | ``wcp_cmac18``          |       | then their sum                            | operand registers |
++----------------+-------------------------+-------+-------------------------------------------+-------------------+
+
+The solver's complex MAC (``wcp_cmac18``) forms x_re y_re and x_im y_im in
+one cycle and x_im y_re and x_re y_im in the next, by swapping the x
+operands between its two multipliers. It therefore takes a new operand pair
+every second cycle, and its real part leaves one cycle before its imaginary
+part. One adder combines the two products of each part, and one 40-bit
+subtractor accumulates the real and the imaginary sum in turn. In the cycles
+between products, the same two multipliers scale each result by its
+reciprocal pivot, both parts at once, and form the three products of the
+reciprocal square root. One narrowing path after the accumulator handles the
+real and then the imaginary part of each sum.
+
+The group accumulator is a one-cycle 40-bit loop (an adder and its hold
+multiplexer), which must fit the register-to-register budget in one cycle. The
+reset ``core_rst`` reaches all ``clk`` flops and clock gates in a full cycle
+through a buffer tree.
 
 Hold at the macro inputs sets the count of hold buffers. At FF the register's
 clock-to-output is about 35 ps against the macro's 50 ps of hold and 8 ps of
@@ -1004,6 +1096,14 @@ tool's separate macro tree and hung on the register tree of the unit that owns
 them (history, covariance store, solver and weight store), next to the wrapper
 registers, so that a macro and its registers are clocked together.
 
+A gate's clock arrives a whole subtree ahead of the registers that it
+drives, so a path into a gate enable has that much less time than one into a
+register. No input port therefore reaches a gate enable. The port registers
+of ``srs_ingest`` (``in_valid``, ``in_data``, ``in_user`` and ``in_last``)
+and of the predictor's request port (``req_ready``, ``accepted`` and
+``accepted_user``) run on the ungated ``clk``, and the gate enables of both
+units read no input.
+
 ``axil_clk`` also enters at the west edge and clocks only the ``ctrl``
 registers of its domain (x = 0 to 20 um). The crossing paths are timed as
 ordinary paths, so any difference between the two insertion delays at the
@@ -1030,7 +1130,7 @@ rest.
 +----------------------------------+-------------------------------------------------+
 | Refresh, four users back to back | at most 28,000 cycles from the first last beat  |
 +----------------------------------+-------------------------------------------------+
-| Prediction                       | ceil(64/LANES) cycles a group (32 at two lanes) |
+| Prediction                       | ceil(64/lanes) cycles a group, 64 at one lane   |
 +----------------------------------+-------------------------------------------------+
 | SLVT share                       | at most 32% of cells                            |
 +----------------------------------+-------------------------------------------------+
@@ -1043,5 +1143,6 @@ rest.
 | Utilization at start, aspect     | 52%, about 6:1                                  |
 +----------------------------------+-------------------------------------------------+
 
-The prediction target is written for two lanes. With ``LANES`` at 1 the
-block gives ceil(64/1) = 64 cycles a group, and that target is open.
+The locked prediction goal of the sign-off configuration is the two-lane
+figure of 32 cycles. The block has one lane and gives 64 cycles a group, so
+that goal is listed as open.
