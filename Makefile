@@ -11,7 +11,7 @@ RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 .PHONY: all ci test model cases lint xcheck bench mutants signoff-ci early signoff picture
-.PHONY: clock_check vt_final own_checks
+.PHONY: clock_check scan_shift vt_final own_checks
 
 all: place
 
@@ -84,6 +84,13 @@ clock_check:
 	env NOCTULE_CLOCK_ODB=$(abspath $(CLOCK_ODB)) \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_check.tcl RUN_LOG_NAME_STEM=clock_check
 
+# Scan shift through every chain
+SCAN_ODB    ?= $(FINAL_ODB)
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+scan_shift:
+	SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh $(SCAN_ODB)
+
 vt_final:
 	env VT_ODB=$(abspath $(FINAL_ODB)) VT_RVT_FLOOR=35 \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_final
@@ -91,7 +98,7 @@ vt_final:
 # Each check runs, and the target fails at the end if any of them failed.
 own_checks:
 	status=0; \
-	for check in xcheck floorplan_check clock_check vt_final; do \
+	for check in xcheck floorplan_check scan_shift clock_check vt_final; do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -17,10 +17,27 @@ that it can fail.
    ``check_floorplan.tcl``     ``u_history.hist1.u_lo`` turned to R90      exit 1: orientation, flush, fixed status
                                and unfixed in a copy
                                (``check_floorplan_fault.rst``)
-   ``make xcheck`` (Icarus,    ``+no_reset``: both resets held inactive    ``XCHECK FAIL 200 cycles with an unknown
-   four-state)                 from the start                              control output``; with the resets at their
+   ``make xcheck`` (Icarus)    ``+no_reset``: both resets held inactive    ``XCHECK FAIL 200 cycles with an unknown
+                               from the start                              control output``; with the resets at their
                                                                            minimum lengths ``XCHECK PASS``
+   ``scripts/scan_shift.sh``   chain list with position 700 of chain 3     ``FAIL chain 3 on clk: 1427 stages
+                               removed and the later positions             listed, scan_out delayed 1428 cycles``,
+                               renumbered                                  stage mismatches from position 700
+   ``scripts/scan_shift.sh``   copy of ``3_place.odb`` in which stages     scan_out still delayed 1428 cycles, but
+                               400 and 401 of chain 5 trade places         ``FAIL chain 5`` on 1,261 stage
+                                                                           mismatches from position 400
+   ``scripts/scan_shift.sh``   ``SCAN_SIM=icarus``, copy of                ``FAIL chain 2``, 202 unknown scan_out
+                               ``3_place.odb`` with the ``SI`` pin of      cycles
+                               chain 2 position 1000 left open
+   ``make clock_check``        the tree of run C3, whose gated trees were  ``FAIL: clk port registers spread 122.3 ps
+                               balanced only coarsely                      from their mean at slow, over 47.0 ps``
+                                                                           and the AXI4-Lite offset over 30 ps
    ==========================  ==========================================  ==========================================
 
-The Vt share script (``scripts/vt_share.tcl``) has not yet been run on a
-database over 32% SLVT; the scan shift simulation is not written yet.
+The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)
+and on ``4_cts.odb`` of run C3 (Verilator), with all eight chains and 10,100
+stages. It builds the netlist without optimization (about 2.5 minutes and
+2 GB in Verilator), and Verilator has two states only, so its X check rests
+on random start values; ``SCAN_SIM=icarus`` gives the four-state run (about
+6 minutes). The Vt share script (``scripts/vt_share.tcl``) has not yet been
+run on a database over 32% SLVT.
