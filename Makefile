@@ -64,7 +64,7 @@ picture:
 # ==================================================================
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/ci
 
 early: place_global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early

@@ -32,6 +32,9 @@ that it can fail.
    ``make clock_check``        the tree of run C3, whose gated trees were  ``FAIL: clk port registers spread 122.3 ps
                                balanced only coarsely                      from their mean at slow, over 47.0 ps``
                                                                            and the AXI4-Lite offset over 30 ps
+   ``make vt_final``           copy of ``3_place.odb`` of run P3 with      exit 1: ``FAIL: SLVT 83.0% is above the
+                               every RVT cell swapped to its SLVT twin     cap of 32%`` and ``FAIL: RVT 0.0% is below
+                                                                           the floor of 35%``
    ==========================  ==========================================  ==========================================
 
 The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)
@@ -39,5 +42,4 @@ and on ``4_cts.odb`` of run C3 (Verilator), with all eight chains and 10,100
 stages. It builds the netlist without optimization (about 2.5 minutes and
 2 GB in Verilator), and Verilator has two states only, so its X check rests
 on random start values; ``SCAN_SIM=icarus`` gives the four-state run (about
-6 minutes). The Vt share script (``scripts/vt_share.tcl``) has not yet been
-run on a database over 32% SLVT.
+6 minutes).
