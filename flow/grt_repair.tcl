@@ -10,19 +10,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
 repair_design -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -repair_tns 20 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
 check_placement -verbose
+
+# Run R1 added 3,700 buffers here, and the incremental route that
+# followed ended in local overflow. The whole block is routed again
+# instead, with the stock congestion iterations.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  -congestion_iterations 30 -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

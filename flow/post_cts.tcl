@@ -260,6 +260,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ==================================================================
+# Scan chains by clock arrival
+# ==================================================================
+
+source $::env(NOCTULE_FLOW)/scan_reorder.tcl
+estimate_parasitics -placement
+
+# ==================================================================
 # Repair
 # ==================================================================
 
