@@ -21,10 +21,18 @@ propagated clocks from the tree on.
    C2      66551e9    1       clock tree          -146.8    -36.7      n/a       n/a       n/a    n/a                 ``cts_second.rst``
    C3      10e9d0e*   1       clock tree          -111.7    -5.93      -137.3    n/a       n/a    128,732             ``cts_third.rst``
    C3b     10e9d0e    1       clock tree          -273.5    n/a        -148.7    n/a       n/a    n/a                 ``cts_third.rst``
+   R1      1ce32cb    1       global route        -91.1     -53.1      -85.8     stopped   n/a    135,024             ``route_first.rst``
+   S2      4d38dc0    1       synthesis           n/a       n/a        n/a       n/a       n/a    74,546 (70,150)     ``place_cts_fourth.rst``
+   P4      4d38dc0    1       detailed placement  +24.7     0          n/a       n/a       n/a    73,435              ``place_cts_fourth.rst``
+   C4      4d38dc0    1       clock tree          -4.5      -0.008     +4.3      n/a       n/a    n/a                 ``place_cts_fourth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
-Runs C3 and C3b started from the placement of P3. C3 (marked ``*``) ran
+R1's figures are those of its bounded repair with global-route
+parasitics; its last incremental route overflowed (GRT-0116), and the stage
+wrote no database. S2 gives synthesized cells with the size check's logic
+cells in brackets. From S2 on the netlist is the smaller datapath. Runs C3
+and C3b started from the placement of P3. C3 (marked ``*``) ran
 the first form of the trunk change of 10e9d0e, without its gate moves and
 tree chains, and its figures are after repair with placement parasitics.
 C3b tried the whole change in a scratch folder, and its WNS is the setup
