@@ -8,9 +8,13 @@ Noctule-WCP design review record
 The architecture of the block was reviewed before design work by reviewers who
 had no part in it. They worked concrete cases through it by hand and reported
 only faults that they could show. Rows R1 to R13 are the findings of the
-design review, and rows S1 to S4 the findings of a second review. Each row
-gives the failing case, its severity, the fix now in the specification or the
-reason for none, and the run that covers it.
+design review, and rows S1 to S4 the findings of a second review. The later
+datapath change (solver multipliers shared with the scaling and the
+reciprocal square root, a carry-save 16x16 complex multiplier, a one-lane
+predictor and port registers on the free clock) was reviewed in the same way
+against the requirements and the specification, and rows D1 to D4 are its
+findings. Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the run that covers it.
 
 The last column names what covers a finding, not its result. ``test=...``
 names a run of the testbench, ``signoff ...`` a check of the sign-off
@@ -146,6 +150,36 @@ command, and ``flow ...`` a script of the flow.
 |     |          | A reset of ``rst_n`` alone does the      |                                        |                                 |
 |     |          | reverse. After an even number of         |                                        |                                 |
 |     |          | commands both cases pass.                |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| D1  | minor    | The interface gave one beat every 64     | The interface gives 64 cycles a beat   | ``test=no_weights``,            |
+|     |          | cycles for every request while           | for a request with valid weights and 2 | ``test=workload``               |
+|     |          | ``pred_tready`` stays 1. A request for a | cycles for zero beats. The testbench   |                                 |
+|     |          | user without weights, transferred at     | checks the gap between the beats of    |                                 |
+|     |          | cycle 11, returns its zero beats at      | every prediction while ``pred_tready`` |                                 |
+|     |          | cycles 14, 16, ..., 26, one every 2      | is 1.                                  |                                 |
+|     |          | cycles.                                  |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| D2  | minor    | The workload reported 5,711 cycles as    | The case generator labels each timed   | ``test=workload`` (refresh      |
+|     |          | the longest refresh that started with    | refresh from its own commands. A       | figure), ``signoff goals``      |
+|     |          | the engine free. The first refresh of    | refresh counts as single when the end  |                                 |
+|     |          | each queued-user order, 5,738 cycles     | of every earlier refresh was waited    |                                 |
+|     |          | (user 3) and 5,795 cycles (user 0), also | for before its beats were sent. The    |                                 |
+|     |          | started with no refresh queued or        | figure now reads 5,795 cycles.         |                                 |
+|     |          | running, but was counted as back to      |                                        |                                 |
+|     |          | back.                                    |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| D3  | minor    | The worst-case refresh gave 300 cycles   | The budget counts 304 cycles of lost   | ``test=workload`` (refresh      |
+|     |          | for 48 ingest writes and 256 predictor   | history grants and 8 cycles of weight  | figures with SRS bursts and     |
+|     |          | reads, which are 304, and left out the   | write waits, 6,082 of 7,000 cycles in  | predictions during refreshes)   |
+|     |          | solver's 8 weight writes, each of which  | all.                                   |                                 |
+|     |          | waits one cycle when it meets a          |                                        |                                 |
+|     |          | predictor read.                          |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| D4  | minor    | The clock tree section listed the port   | ``srs_tready`` is added to the list.   | ``signoff clocks`` (skew at the |
+|     |          | registers on the ungated ``clk`` without |                                        | port registers)                 |
+|     |          | ``srs_tready``, which also runs on       |                                        |                                 |
+|     |          | ``clk``, so the list did not match the   |                                        |                                 |
+|     |          | RTL.                                     |                                        |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 
 The reviews found no fault in the macro area of 7,876 um2, the SRAM read

@@ -253,12 +253,15 @@ the edge at which the request is transferred. All beats of a prediction
 use the same weights and the same four occasions. Ages at or beyond the
 user's depth read as zero. While ``pred_tready`` stays 1, the beats follow one
 another every 64 cycles, which is ceil(64/lanes) for the block's one complex
-MAC lane. The delay from the accept to the first beat is not specified.
+MAC lane. SRS beats are written into the history ahead of the predictor's
+reads (section 8), so a gap can be longer while SRS beats arrive, but never
+shorter. The delay from the accept to the first beat is not specified.
 
 A request for a user whose weights are not valid in the accept cycle returns
 16 beats with ``tdata`` = 0, the same ``tuser`` and ``tlast``, and raises
-``NO_WEIGHTS``. A user's weights become valid at the end of its first refresh
-and stay valid until the core is reset.
+``NO_WEIGHTS``. These beats read no memory, and while ``pred_tready`` stays 1
+they follow one another every 2 cycles. A user's weights become valid at the
+end of its first refresh and stay valid until the core is reset.
 
 5.4 Events
 ----------
@@ -600,7 +603,12 @@ the expected values is in the specification, section 5.
 |                   | 28,000 cycles from the first ``tlast`` for four users back to back.      |
 |                   | REFRESH_LATENCY_u reports each.                                          |
 +-------------------+--------------------------------------------------------------------------+
-| Prediction rate   | One beat every 64 cycles in steady state while ``pred_tready`` is 1.     |
+| Prediction rate   | Two beats of a prediction with valid weights, with ``pred_tready`` 1     |
+|                   | from the cycle in which the first becomes valid to the transfer of the   |
+|                   | second, are transferred 64 cycles apart. If an SRS beat was transferred  |
+|                   | in that time or in the 64 cycles before it, the gap may be longer, but   |
+|                   | never shorter. Zero beats of a request without valid weights are 2       |
+|                   | cycles apart under the same condition.                                   |
 +-------------------+--------------------------------------------------------------------------+
 | Reset             | No transfer on any port while the logic behind it is in reset. No        |
 |                   | control output is unknown once the reset has acted.                      |

@@ -274,9 +274,12 @@ Drain, latency and lost-grant allowances are estimates.
 +---------------------------+----------------------------------------------------+----------------+
 | Total without lost grants |                                                    | 5,770          |
 +---------------------------+----------------------------------------------------+----------------+
-| Lost history grants       | up to 48 ingest writes and 256 predictor reads     | 300            |
+| Lost history grants       | up to 48 ingest writes and 256 predictor reads     | 304            |
 +---------------------------+----------------------------------------------------+----------------+
-| Worst case                |                                                    | 6,070 of 7,000 |
+| Weight write waits        | 8 solver writes, each held one cycle by a          | 8              |
+|                           | predictor read of the weight store                 |                |
++---------------------------+----------------------------------------------------+----------------+
+| Worst case                |                                                    | 6,082 of 7,000 |
 +---------------------------+----------------------------------------------------+----------------+
 
 The update makes 960 MAC cycles (15 blocks, 4 rows and 16 groups), with the
@@ -287,7 +290,10 @@ solver also starts with one initial term, which passes the complex MAC like
 a product. The solver's multipliers also scale each of the 248 results, which
 holds the complex MAC for about one cycle each. Lost grants are bounded by the
 other three users' beats (48) and by the predictor's four reads a group during
-up to four requests (256).
+up to four requests (256). A solver write into the weight store waits while
+the predictor reads it (section 3.4). The predictor reads one weight word
+every 8 products and never in two cycles running, so each of the 8 writes
+waits at most one cycle.
 
 The solver takes the forward substitution of row j in the same pass as
 column j of the factor, so that both use the cached row. The table splits
@@ -296,9 +302,10 @@ solver's phases took the same time in every refresh: 65 cycles for the
 exponent scan, 2,994 for the factor pass with the forward substitution,
 1,288 for the back substitution and its drain, and 113 for quantization and
 write. The update took 1,236 to 1,325 cycles at full depth. The workload run
-reports 5,711 cycles for the longest refresh that started with the engine
-free (``FIGURE refresh_cycles``), counted from the user's last beat to the
-register read that saw the refresh end.
+reports 5,795 cycles for the longest refresh that started with no other
+refresh queued or running (``FIGURE refresh_cycles``), counted from the
+user's last beat to the register read that saw the refresh end. That refresh
+ran while a prediction of the same user read the history.
 
 3.7 Reading of the refresh bound
 --------------------------------
@@ -1099,10 +1106,10 @@ registers, so that a macro and its registers are clocked together.
 A gate's clock arrives a whole subtree ahead of the registers that it
 drives, so a path into a gate enable has that much less time than one into a
 register. No input port therefore reaches a gate enable. The port registers
-of ``srs_ingest`` (``in_valid``, ``in_data``, ``in_user`` and ``in_last``)
-and of the predictor's request port (``req_ready``, ``accepted`` and
-``accepted_user``) run on the ungated ``clk``, and the gate enables of both
-units read no input.
+of ``srs_ingest`` (``srs_tready``, ``in_valid``, ``in_data``, ``in_user`` and
+``in_last``) and of the predictor's request port (``req_ready``, ``accepted``
+and ``accepted_user``) run on the ungated ``clk``, and the gate enables of
+both units read no input.
 
 ``axil_clk`` also enters at the west edge and clocks only the ``ctrl``
 registers of its domain (x = 0 to 20 um). The crossing paths are timed as

@@ -15,6 +15,7 @@ times.
    =====================  ==============  ==================  ============================================
    first                  27 of 30        15 of 20            18, 23, 24, 93, 99, 100, 106, 110
    tightened              27 of 30        17 of 20            15, 18, 23, 93, 100, 106
+   freeze candidate       28 of 30        18 of 20            15, 29, 100, 106
    =====================  ==============  ==================  ============================================
 
 Mutant 24 (an address bit of the per-user waiting time behind
@@ -41,3 +42,27 @@ within what the specification states.
   at the end of the update instead of at its last history read. The
   specification gives only an approximate release time, so no check of it
   is written; stating the release point exactly would let a test catch it.
+
+The freeze candidate, with the smaller datapath, was run with
+``signoff run signoff/noctule_wcp.toml -j 2 --only mutants,coverage``.
+Coverage reached 99.66% of lines and 99.27% of branches. The benches caught
+93.3% of all mutants (28 of 30) and 90% of those in control logic (18 of 20),
+so both bars passed. None of the four survivors can be seen at the ports
+within what the interface states, so no test was added for them.
+
+* 15 (``wcp_weight_store.sv`` line 91), the reset of ``active_shift`` lost:
+  the shift is read only while weights_valid is 1, and both are written
+  together at the end of the user's first refresh after a reset.
+* 29 (``wcp_solver.sv`` line 202), bit 0 of the constant in the compare
+  behind ``ws_commit`` inverted: the bank commit fires one cycle late, in
+  ``S_DONE``, so the new weights become valid one edge later, still before
+  REFRESH_DONE is set and inside the 8 cycles in which a request may see
+  either set of weights.
+* 100 (``wcp_solver.sv`` line 1023), the reset of ``quant_pipe`` lost: the
+  pipe only selects which lane of the weight word to load, and the one bit
+  that it can keep from before a reset leaves it early in the next solve,
+  long before the eight lanes of a word are loaded for a write.
+* 106 (``wcp_cov_update.sv`` line 241), the row term of ``rq_final`` stuck at
+  0: the user's SRS hold then ends at the end of the update instead of at its
+  last history read, and the interface gives that release only as about
+  1,300 cycles after the update starts.

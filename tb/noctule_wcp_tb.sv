@@ -250,6 +250,8 @@ module noctule_wcp_tb;
     .req_user    (req_user),
     .req_real    (req_real),
     .req_index   (req_index),
+    .srs_tvalid  (srs_tvalid),
+    .srs_tready  (srs_tready),
     .pred_tvalid (pred_tvalid),
     .pred_tready (pred_tready),
     .pred_tdata  (pred_tdata),
@@ -765,6 +767,12 @@ module noctule_wcp_tb;
     end
     if (test_name == "workload" && (refresh_max == 0 || refresh_all == 0 || group_cycles == 0)) begin
       error("workload did not measure every figure");
+    end
+    $display("beat spacing at pred_tready 1: %0d gaps with weights (%0d without SRS beats), %0d between zero beats",
+             u_checker.weight_gaps, u_checker.exact_gaps, u_checker.zero_gaps);
+    if ((test_name == "workload" && u_checker.exact_gaps == 0) ||
+        (test_name == "no_weights" && u_checker.zero_gaps == 0)) begin
+      error("no beat spacing judged");
     end
     total_errors = errors + u_checker.errors + u_monitor.errors + u_axil.errors;
     $display("SUMMARY %s: %0d commands, %0d cycles, %0d predictions (%0d beats bit-exact, %0d cut by reset),",

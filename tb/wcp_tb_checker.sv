@@ -10,6 +10,8 @@ module wcp_tb_checker (
   input  logic [1:0]      req_user,
   input  logic            req_real,
   input  int              req_index,
+  input  logic            srs_tvalid,
+  input  logic            srs_tready,
   input  logic            pred_tvalid,
   input  logic            pred_tready,
   input  logic [127:0]    pred_tdata,
@@ -20,7 +22,13 @@ module wcp_tb_checker (
   localparam int EXPECT_WORDS = 32768;
   localparam int REPORT_LIMIT = 8;
 
-  // expected beat: [127:0] data, [133:128] tuser, [136] tlast
+  // Beat spacing while pred_tready stays 1. SRS beats are written into
+  // the history ahead of the predictor's reads, so a gap with weights is
+  // exact only when no SRS beat came in it or in the 64 cycles before it.
+  localparam int WEIGHTS_GAP = 64;
+  localparam int ZEROS_GAP   = 2;
+
+  // expected beat: [127:0] data, [133:128] tuser, [136] tlast, [137] no weights
   logic [143:0]    expected [0:EXPECT_WORDS-1];
   string           test_name   = "";
   bit              armed       = 0;
@@ -36,6 +44,15 @@ module wcp_tb_checker (
   // stream stability
   bit              stalled     = 0;
   logic [134:0]    stalled_beat;
+
+  // beat spacing
+  longint unsigned beat_cycle  = 0;
+  longint unsigned srs_cycle   = 0;
+  bit              srs_seen    = 0;
+  bit              gap_open    = 0;
+  int              weight_gaps = 0;
+  int              exact_gaps  = 0;
+  int              zero_gaps   = 0;
 
   // rate window
   bit              rate_on     = 0;
@@ -99,6 +116,7 @@ module wcp_tb_checker (
       open_index.delete();
       position = 0;
       stalled  = 0;
+      gap_open = 0;
       armed    = 1;
     end
 
@@ -113,6 +131,46 @@ module wcp_tb_checker (
         end else if ({pred_tlast, pred_tuser, pred_tdata} != stalled_beat) begin
           error("pred beat changed while pred_tready was low");
         end
+      end
+
+      // The spacing of two beats of one prediction is judged only when
+      // pred_tready was 1 from the first of them becoming valid to the
+      // transfer of the second.
+      if (srs_tvalid && srs_tready) begin
+        srs_seen  = 1;
+        srs_cycle = cycle;
+      end
+      if (!pred_tready) begin
+        gap_open = 0;
+      end
+      if (pred_tvalid && pred_tready && position > 0 && gap_open && open_index.size() > 0) begin
+        logic [143:0]    previous;
+        longint unsigned gap;
+        bit              quiet;
+        previous = expected[open_index[0] * 16 + position - 1];
+        gap      = cycle - beat_cycle;
+        quiet    = !srs_seen || srs_cycle + WEIGHTS_GAP < beat_cycle;
+        if (previous[137]) begin
+          zero_gaps++;
+          if (gap != ZEROS_GAP) begin
+            error($sformatf("request %0d zero beat %0d came %0d cycles after the one before at pred_tready 1, expected %0d",
+                            open_index[0], position, gap, ZEROS_GAP));
+          end
+        end else begin
+          weight_gaps++;
+          exact_gaps += int'(quiet);
+          if (quiet && gap != WEIGHTS_GAP) begin
+            error($sformatf("request %0d beat %0d came %0d cycles after the one before at pred_tready 1, expected %0d",
+                            open_index[0], position, gap, WEIGHTS_GAP));
+          end else if (gap < WEIGHTS_GAP) begin
+            error($sformatf("request %0d beat %0d came %0d cycles after the one before at pred_tready 1, expected at least %0d",
+                            open_index[0], position, gap, WEIGHTS_GAP));
+          end
+        end
+      end
+      if (pred_tvalid && pred_tready) begin
+        beat_cycle = cycle;
+        gap_open   = !stalled;
       end
       stalled = pred_tvalid && !pred_tready;
       stalled_beat = {pred_tlast, pred_tuser, pred_tdata};

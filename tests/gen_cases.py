@@ -131,6 +131,8 @@ class Case:
         self.open_requests = set()
         self.unconfirmed = set()
         self.deferred = set()
+        self.commit_free = [False] * wm.USERS
+        self.refresh_free = {}
         self.channels = [Channel(self.rng, self.rng.choice([1500, 3000, 6000]),
                                  self.rng.uniform(0.7, 0.97)) for _ in range(wm.USERS)]
 
@@ -176,6 +178,9 @@ class Case:
         self.command(OP_SRS, (int(last) << 6) | (user << 4) | group, wm.pack_beams(beams))
         result = self.model.beat(user, group, beams, last)
         if result == "commit":
+            # The engine is free at this commit when the end of every
+            # earlier refresh has been waited for before these beats.
+            self.commit_free[user] = not self.unconfirmed
             self.unconfirmed.add(user)
             if refresh:
                 self.refresh(user)
@@ -205,10 +210,11 @@ class Case:
                 raise RuntimeError(f"{self.name}: request of user {user} before its refresh is modelled")
             self.refresh_wait(user)
         self.open_requests.add(user)
-        beats, _ = self.model.predict(user)
+        beats, zeros = self.model.predict(user)
         for g, beams in enumerate(beats):
             tuser = (user << 4) | g
-            self.expected.append(wm.pack_beams(beams) | (tuser << 128) | (int(g == 15) << 136))
+            self.expected.append(wm.pack_beams(beams) | (tuser << 128) | (int(g == 15) << 136)
+                                 | (int(zeros) << 137))
         self.command(OP_REQ, user, self.requests)
         self.requests += 1
 
@@ -218,17 +224,25 @@ class Case:
         self.model.refresh(user)
         self.deferred.discard(user)
         self.refreshed_at[user] = self.model.refresh_count
+        self.refresh_free[self.model.refresh_count] = self.commit_free[user]
 
-    def refresh_wait(self, user, kind=TIME_QUIET, count=None):
+    # A timed refresh counts as single when it started with the engine
+    # free, and as back to back otherwise.
+    def refresh_wait(self, user, timed=False, count=None, last_of_four=False):
         if count is None:
             count = self.refreshed_at[user]
+        kind = TIME_QUIET
+        if last_of_four:
+            kind = TIME_B2B_LAST
+        elif timed:
+            kind = TIME_SINGLE if self.refresh_free.get(count, False) else TIME_B2B
         self.command(OP_REFRESH_WAIT, (kind << 4) | user, count)
         for u in list(self.unconfirmed):
             if u not in self.deferred and self.refreshed_at[u] <= count:
                 self.unconfirmed.discard(u)
 
     def refresh_wait_all(self):
-        self.refresh_wait(0, TIME_QUIET, self.model.refresh_count)
+        self.refresh_wait(0, count=self.model.refresh_count)
 
     # -- registers -----------------------------------------------------------
 
@@ -248,6 +262,7 @@ class Case:
         self.model.noweights_count = 0
         self.model.refresh_count = 0
         self.refreshed_at = [0] * wm.USERS
+        self.refresh_free.clear()
 
     def read(self, addr, value=None, mask=ALL, other=None):
         if value is None:
@@ -289,6 +304,7 @@ class Case:
         if core:
             self.model.reset_core()
             self.refreshed_at = [0] * wm.USERS
+            self.refresh_free.clear()
             self.open_requests.clear()
             self.unconfirmed.clear()
             self.deferred.clear()
@@ -324,11 +340,11 @@ class Case:
 # Scenarios
 # ----------------------------------------------------------------------------
 
-def prime(case, users, occasions=1, kind=TIME_QUIET):
+def prime(case, users, occasions=1, timed=False):
     for _ in range(occasions):
         for u in users:
             case.occasion(u)
-            case.refresh_wait(u, kind)
+            case.refresh_wait(u, timed)
 
 
 def workload(case):
@@ -341,7 +357,7 @@ def workload(case):
 
     # each user alone on a free engine
     case.print("single users")
-    prime(case, range(4), 1, TIME_SINGLE)
+    prime(case, range(4), 1, timed=True)
 
     # two users take SRS bursts while the other two are predicted
     for round_index in range(6):
@@ -353,8 +369,8 @@ def workload(case):
             case.request(case.rng.choice(others))
         for u in updating:
             case.occasion(u)
-        case.refresh_wait(updating[0], TIME_SINGLE)
-        case.refresh_wait(updating[1], TIME_B2B)
+        case.refresh_wait(updating[0], timed=True)
+        case.refresh_wait(updating[1], timed=True)
         case.wait_srs()
         case.wait_predictions()
 
@@ -365,9 +381,7 @@ def workload(case):
     for u in range(4):
         case.occasion(u)
     for u in range(4):
-        # the first of the four also had the engine to itself
-        kinds = [TIME_SINGLE, TIME_B2B, TIME_B2B, TIME_B2B_LAST]
-        case.refresh_wait(u, kinds[u])
+        case.refresh_wait(u, timed=True, last_of_four=(u == 3))
         case.request(u)
     case.wait_predictions()
 
@@ -379,7 +393,7 @@ def workload(case):
             case.wait_srs()
             case.wait_cycles(300)
         for u in order:
-            case.refresh_wait(u, TIME_B2B)
+            case.refresh_wait(u, timed=True)
         case.request(order[-1])
     case.wait_predictions()
 
@@ -491,7 +505,7 @@ def resets(case):
         case.wait_cycles(offset)
         case.reset(core=CORE_RESET_MIN, axil=0)
         case.occasion(0)
-        case.refresh_wait(0, TIME_B2B)
+        case.refresh_wait(0, timed=True)
         case.request(0)
         case.wait_predictions()
         case.check_state()
@@ -714,11 +728,14 @@ def no_weights(case):
     case.wait_predictions()
     case.check_state()
 
+    # zero beats at full rate, with the stream always ready
     case.print("after core reset")
     case.reset(core=CORE_RESET_MIN, axil=0)
+    case.mode(MODE_PRED_READY_PERCENT, 100)
     case.request(1)
     case.request(2)
     case.wait_predictions()
+    case.mode(MODE_PRED_READY_PERCENT, 70)
     case.check_state()
     prime(case, [2], 2)
     for u in range(4):
@@ -759,7 +776,7 @@ def commit_during_predict(case):
     count = case.model.refresh_count
     for _ in range(3):
         case.occasion(2)
-    case.refresh_wait(2, TIME_QUIET, count + 1)
+    case.refresh_wait(2, count=count + 1)
     case.wait_cycles(9000)
     case.read(REFRESH_COUNT, count + 1)
     case.command(OP_SRS_PENDING, 0, 12)
