@@ -724,8 +724,8 @@ of idle units. The two reset pipelines are as follows.
 |                | reset of their own), ``core_rst`` the   | gates                                |
 |                | inverse of ``rst_core_n``               |                                      |
 +----------------+-----------------------------------------+--------------------------------------+
-| ``axil_rst_n`` | ``axil_rst_q``                          | all ``axil_clk`` flops, opens all    |
-|                |                                         | ``axil_clk`` gates                   |
+| ``axil_rst_n`` | ``axil_rst_q``                          | all ``axil_clk`` flops (the domain   |
+|                |                                         | has no clock gate)                   |
 +----------------+-----------------------------------------+--------------------------------------+
 
 The minimum lengths (4 ``clk`` cycles for ``rst_n``, 2 ``axil_clk`` cycles
@@ -857,8 +857,9 @@ cells allowed for repair and the clock tree must absorb (estimate).
 8.1 Core size
 -------------
 
-The core is sized from the macros and the logic at 52% utilization and an
-aspect of about 6:1.
+The core is sized from the macros and the synthesized logic at 52%
+utilization and an aspect of about 6:1. The flow derives it from the netlist
+of each run, and the figures below are those of run S2.
 
 +---------------------+----------------------------------------------+---------------------------+
 | Quantity            | Derivation                                   | Value                     |
@@ -866,24 +867,27 @@ aspect of about 6:1.
 | Macro area          | 9 x 16.72 x 42 + 33.25 x 46.8 = 6,320.2 +    | 7,876 um2                 |
 |                     | 1,556.1                                      |                           |
 +---------------------+----------------------------------------------+---------------------------+
-| Logic area          | estimate                                     | 5,600 um2                 |
+| Logic area          | synthesized cells of run S2                  | 9,135 um2                 |
 +---------------------+----------------------------------------------+---------------------------+
-| Core area           | (5,600 + 7,876) / 0.52                       | 25,916 um2                |
+| Core area           | (9,135 + 7,876) / 0.52                       | 32,713 um2                |
 +---------------------+----------------------------------------------+---------------------------+
-| Core at 6:1         | height sqrt(25,916 / 6), width 6 x height    | 394.3 x 65.7 um           |
+| Core at 6:1         | height sqrt(32,713 / 6), width 6 x height    | 443.0 x 73.8 um           |
 +---------------------+----------------------------------------------+---------------------------+
-| Core on the grid    | 243 rows of 0.27 um, 7,315 sites of 0.054 um | 395.01 x 65.61 um (25,917 |
-|                     |                                              | um2, 6.02:1)              |
+| Core on the grid    | 273 rows of 0.27 um                          | 443.0 x 73.7 um (32,651   |
+|                     |                                              | um2, 6.01:1)              |
 +---------------------+----------------------------------------------+---------------------------+
-| Free area           | 25,917 - 7,876                               | 18,040 um2                |
+| Free area           | 32,651 - 7,876                               | 24,775 um2                |
 +---------------------+----------------------------------------------+---------------------------+
-| Mean logic density  | 5,600 / 18,040                               | 31%                       |
+| Mean logic density  | 9,135 / 24,775                               | 37%                       |
 +---------------------+----------------------------------------------+---------------------------+
-| Band beside a 42 um | 65.61 - 42                                   | 23.61 um                  |
+| Band beside a 42 um | 73.7 - 42                                    | 31.7 um                   |
 | macro               |                                              |                           |
 +---------------------+----------------------------------------------+---------------------------+
-| Band beside ``wts`` | 65.61 - 46.8                                 | 18.81 um                  |
+| Band beside ``wts`` | 73.7 - 46.8                                  | 26.9 um                   |
 +---------------------+----------------------------------------------+---------------------------+
+
+The first estimate (5,600 um2 of logic, a 395.0 x 65.6 um core) set the
+zones of sections 8.3 and 8.5.
 
 8.2 Macro orientation
 ---------------------
@@ -997,8 +1001,10 @@ The ports are placed by edge, each over the unit that registers them.
 8.5 Margins
 -----------
 
-The table gives the estimated logic density of each zone. The 5,600 um2 of
-logic is shared out in proportion to the unit estimates of section 2.
+The table gives the logic density of each zone as first estimated, on the
+395.0 um core with 5,600 um2 of logic shared out in proportion to the unit
+estimates of section 2. The placed runs (``runs/``) replace it with the
+measured placement.
 
 +------------------+-----------------+----------------------------------------+---------+
 | x (um)           | Free area (um2) | Logic (um2)                            | Density |
