@@ -11,7 +11,7 @@ RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 .PHONY: all ci test model cases lint xcheck bench mutants signoff-ci early signoff picture
-.PHONY: clock_check scan_shift vt_final own_checks
+.PHONY: clock_check scan_shift vt_final own_checks handoff
 
 all: place
 
@@ -102,6 +102,24 @@ own_checks:
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# ==================================================================
+# Hand-off views of the final block
+# ==================================================================
+
+HANDOFF = $(abspath build/handoff)
+
+handoff:
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  env NOCTULE_HANDOFF=$(HANDOFF) $(FLOW_ORFS) CORNERS=$$corner \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds  $(HANDOFF)/noctule_wcp.gds
+	cp $(FLOW_RESULTS)/6_final.v    $(HANDOFF)/noctule_wcp.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/noctule_wcp.spef
+	cp constraints/noctule_wcp.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ==================================================================
 # Full sign-off (hours; outside CI)

@@ -14,6 +14,15 @@ FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/noctule_wcp/base
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The flow rebuilds a stage when an input is newer than its result, and a
+# fresh checkout writes every file anew. Tracked files are therefore dated
+# by their last commit first, so that a stage reruns only when the content
+# of an input changed.
+FLOW_RESTAMPED := $(shell $(FLOW_ROOT)/scripts/restamp.sh && echo yes)
+ifneq ($(FLOW_RESTAMPED),yes)
+$(warning Files keep their own dates: scripts/restamp.sh failed.)
+endif
+
 # Another file list, such as a frozen copy of the RTL, may replace rtl/*.sv.
 FLOW_RTL     ?=
 
