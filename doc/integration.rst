@@ -6,7 +6,7 @@ Noctule-WCP integration notes
 =======
 
 ``noctule_wcp`` is one flat block on ASAP7 for the strip between the channel
-estimator and the precoder. Its core is about 395 x 65.6 um. SRS input comes
+estimator and the precoder. Its core is 443.0 x 73.7 um. SRS input comes
 in on the north long edge, requests and predictions leave on the south long
 edge, and AXI4-Lite, clocks, resets and scan sit on the west short edge.
 Signals use M1 to M7. M8 and M9 carry power, and the block's supply pins
@@ -91,16 +91,17 @@ checked again against the chip's map.
 +-----------+-----------------------------------------------------------------------+
 | Item      | Assumption                                                            |
 +===========+=======================================================================+
-| Rows      | two rows along the strip, at y = 16.4 and 49.2 um from the south core |
-|           | edge                                                                  |
+| Rows      | two rows along the strip, 50 um apart and symmetric about the middle  |
+|           | of the core                                                           |
 +-----------+-----------------------------------------------------------------------+
-| Pitch     | VDD and VSS alternate every 25 um along a row, so each rail's bumps   |
-|           | are 50 um apart and the rails are offset by 25 um                     |
+| Pitch     | each rail's bumps are 50 um apart along a row, and the VSS bumps sit  |
+|           | 25 um east of the VDD bumps                                           |
 +-----------+-----------------------------------------------------------------------+
-| Positions | VDD at x = 10 + 50k um, VSS at x = 35 + 50k um from the west core     |
-|           | edge, k = 0 to 7, in both rows                                        |
+| Positions | VDD at x = 25 + 50k um and VSS at x = 50 + 50k um from the west die   |
+|           | edge, as far as the core reaches; ``signoff/noctule_wcp.power.toml``  |
+|           | lists the feed points of the current floorplan                        |
 +-----------+-----------------------------------------------------------------------+
-| Count     | 16 bumps per rail, about 7.7 mA each                                  |
+| Count     | 18 VDD and 16 VSS bumps on the 443 um core                            |
 +-----------+-----------------------------------------------------------------------+
 | Pads      | 16 x 16 um, each landing on the M9 straps of its own rail             |
 +-----------+-----------------------------------------------------------------------+
