@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
-.PHONY: synth floorplan place_global place cts route vt_recover final
+.PHONY: synth floorplan place_global place cts route eco vt_recover final
 .PHONY: ir_floorplan power_sources floorplan_check place_report clean_flow
 
 # ==================================================================
@@ -58,9 +58,22 @@ cts:
 route:
 	$(FLOW_ORFS) route
 
+# The ECO stage repairs the routed block on its own extraction and routes
+# the touched nets again. The routed database is kept as 5_route_pre_eco,
+# whose date tells whether the ECO has run on the current route.
+$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
+	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+eco: route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk $(FLOW_RESULTS)/5_route_pre_eco.odb
+
 # The recovery stage chooses its swaps on the filled database and makes
 # the final report run again, which applies them.
-vt_recover: route
+vt_recover: eco
 	$(FLOW_ORFS) $(FLOW_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/vt_recover.tcl RUN_LOG_NAME_STEM=vt_recover
 	rm -f $(FLOW_WORK)/logs/asap7/noctule_wcp/base/6_report.log

@@ -21,22 +21,51 @@ set block [ord::get_db_block]
 # Fresh extraction
 # ==================================================================
 
+# Drivers whose net has no load (dummy loads of the tree, unread inputs
+# and SRAM outputs) carry no parasitics and are left out of the count.
+proc loaded {name} {
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {[llength $net] == 0 || [catch {get_full_name $net} net_name]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -filter "direction == output" $net_name]
+  return [expr {[llength $loads] + [llength $ports] > 0}]
+}
+
 proc extract_and_annotate {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] ||
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed] ||
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     utl::error FLW 961 "Unreadable annotation report: $text"
   }
-  if {$missing > 0 || $partial > 0} {
-    utl::error FLW 962 "$missing unannotated and $partial partly annotated drivers after extraction."
+  set missing 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> kind]} {
+      set section [expr {$kind eq "" ? "none" : "part"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$section eq "none" && $name ne "" && [loaded $name]} {
+      incr missing
+      utl::warn FLW 960 "No parasitics on the loaded net of $name."
+    }
   }
-  utl::info FLW 963 "Every driver is annotated from $spef."
+  if {$missing > 0 || $partial > 0} {
+    utl::error FLW 962 "$missing loaded drivers unannotated and $partial partly annotated after extraction."
+  }
+  utl::info FLW 963 "Every loaded driver is annotated from $spef ($listed drivers without a load have no parasitics)."
 }
 
 extract_and_annotate $results/6_vt_before.spef
@@ -96,12 +125,19 @@ proc cell_slack {outputs} {
 # Swap by slack
 # ==================================================================
 
-# Cells go over in rounds of falling slack. After each round a cell that
-# was swapped in it and now sits on a path below the floor goes back,
-# which restores that path as it was before the round. The floor is the
-# margin, or the worst slack before recovery if that is lower.
-set setup_before [sta::worst_slack_cmd max]
-set hold_before  [sta::worst_slack_cmd min]
+# Worst slack in ps, as the cell slacks and the margin are.
+proc worst_ps {side} {
+  return [expr {1e12 * [sta::worst_slack_cmd $side]}]
+}
+
+# Cells go over in rounds of falling slack, and only cells whose paths
+# keep the margin take part. After each round a cell that was swapped in
+# it and now sits on a path below the margin goes back, which restores
+# that path as it was before the round. A round stands only if the worst
+# slack stays at or above the floor: the margin, or the worst slack before
+# recovery if that is lower.
+set setup_before [worst_ps max]
+set hold_before  [worst_ps min]
 set margin       [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10.0}]
 set floor        [expr {min($margin, $setup_before)}]
 utl::info FLW 965 [format "Before recovery: setup %.1f ps, hold %.1f ps, floor %.1f ps." $setup_before $hold_before $floor]
@@ -114,7 +150,7 @@ foreach threshold {400 250 180 130 100 80 60 45 35 25} {
     if {[$inst getMaster] eq $regular} {
       continue
     }
-    if {[cell_slack $outputs] >= $floor + $threshold} {
+    if {[cell_slack $outputs] >= $margin + $threshold} {
       $inst swapMaster $regular
       lappend round $candidate
     }
@@ -122,21 +158,22 @@ foreach threshold {400 250 180 130 100 80 60 45 35 25} {
 
   set returned 0
   for {set pass 0} {$pass < 4} {incr pass} {
-    if {[sta::worst_slack_cmd max] >= $floor} {
-      break
-    }
+    set before $returned
     foreach candidate $round {
       lassign $candidate inst master regular outputs
-      if {[$inst getMaster] eq $regular && [cell_slack $outputs] < $floor} {
+      if {[$inst getMaster] eq $regular && [cell_slack $outputs] < $margin} {
         $inst swapMaster $master
         incr returned
       }
     }
+    if {$returned == $before} {
+      break
+    }
   }
   set kept [expr {[llength $round] - $returned}]
   incr swapped $kept
-  utl::info FLW 966 [format "Round at %3d ps: %6d swapped, %5d returned, setup %.1f ps." $threshold [llength $round] $returned [sta::worst_slack_cmd max]]
-  if {[sta::worst_slack_cmd max] < $floor} {
+  utl::info FLW 966 [format "Round at %3d ps: %6d swapped, %5d returned, setup %.1f ps." $threshold [llength $round] $returned [worst_ps max]]
+  if {[worst_ps max] < $floor} {
     foreach candidate $round {
       lassign $candidate inst master regular outputs
       $inst swapMaster $master
@@ -151,8 +188,8 @@ foreach threshold {400 250 180 130 100 80 60 45 35 25} {
 # ==================================================================
 
 extract_and_annotate $results/6_vt_after.spef
-set setup_after [sta::worst_slack_cmd max]
-set hold_after  [sta::worst_slack_cmd min]
+set setup_after [worst_ps max]
+set hold_after  [worst_ps min]
 
 set count(L) 0
 set count(R) 0

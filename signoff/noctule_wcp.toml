@@ -6,10 +6,14 @@ include = ["signoff/noctule_wcp.limits.toml", "signoff/noctule_wcp.power.toml"]
 design = "design.json"
 patience = 4
 
+# -D results=FOLDER judges a copy of the flow's results kept elsewhere.
+[vars]
+results = "build/flow/results/asap7/noctule_wcp/base"
+
 [files]
-synth = "build/flow/results/asap7/noctule_wcp/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/noctule_wcp/base/6_final.odb"
-gds   = "build/flow/results/asap7/noctule_wcp/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# eco_route.tcl  Setup and hold repair on the routed block
+# ------------------------------------------------------------------
+
+# Reads the routed database with the parasitics that a session of its own
+# extracted (ECO_SPEF), because extraction drops the router's patches from
+# the database in memory. Repairs setup, then hold, legalizes, and routes
+# the touched nets again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(NOCTULE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ECO_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# Each instance's master, place and nets before the repair, so that the
+# wires of every net whose pins change or move can be taken off after it.
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
+# Buffer removal crashed in the resizer on the routed database
+# (stitchTrees from UnbufferMove, signal 11), so it is left out here.
+repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
+detailed_placement
+check_placement -verbose
+
+set after [snapshot]
+set touched {}
+dict for {name entry} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
+    foreach net [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $entry 3] {
+      dict set touched $net 1
+    }
+  }
+}
+set block [ord::get_db_block]
+set cleared 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 981 "[dict size $touched] nets touched by the repair, $cleared wires taken off."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ==================================================================
+# Route the changes
+# ==================================================================
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $results/5_route_eco.odb
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
