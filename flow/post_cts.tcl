@@ -274,7 +274,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Setup stalls within a few hundred moves on the clock gate enables that
 # the tree makes short, so setup gets a bound and hold runs after it.
-repair_timing -setup -repair_tns 20 -max_iterations 400 -verbose
+repair_timing -setup -repair_tns 20 -max_iterations 400 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
 detailed_placement
 check_placement -verbose

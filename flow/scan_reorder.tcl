@@ -31,22 +31,78 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 
+# Mean arrival of each clock over its registers
+set clock_mean {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set sum 0.0
+  dict for {pin corners} $pins {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  dict set clock_mean $clock [expr {$sum / [dict size $pins]}]
+}
+
 # ==================================================================
 # Chains as stitched
 # ==================================================================
 
-set chains {}
-set list [open $::env(RESULTS_DIR)/scan_chains.txt]
-while {[gets $list line] >= 0} {
-  if {[string match "#*" $line]} {
-    continue
+# Each chain is traced in the database from its scan_in port, through any
+# buffers, from scan input to scan output, so that the tree stage can run
+# again on the same placement.
+proc next_scan_input {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend found {*}[next_scan_input [[$inst findITerm Y] getNet]]
+    }
   }
-  # Names keep their escapes, so the line is split on blanks, not read
-  # as a list.
-  lassign [regexp -all -inline {\S+} $line] index position clock name
-  dict lappend chains $index [list $clock $name]
+  return $found
 }
-close $list
+
+# The clock port behind a clock net, through buffers and clock gates
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+      foreach pin {A CLK} {
+        if {[$driver findITerm $pin] ne "NULL"} {
+          return [clock_port [[$driver findITerm $pin] getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set chains {}
+set index 0
+while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+  set members {}
+  set net [$port getNet]
+  while {1} {
+    set next [next_scan_input $net]
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      utl::error FLW 926 "Chain $index forks after [llength $members] flops."
+    }
+    set inst [[lindex $next 0] getInst]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  set clock [clock_port [[[lindex $members 0] findITerm CLK] getNet]]
+  dict set chains $index [list $clock $members]
+  incr index
+}
 
 # Removes buffers left driving nothing once a scan input moved away.
 proc remove_dangling {net} {
@@ -76,13 +132,12 @@ proc remove_dangling {net} {
 
 set file [open $::env(RESULTS_DIR)/scan_chains.txt.new w]
 puts $file "# chain position clock instance (every SDFH stage inverts: SI to QN)"
-dict for {index members} $chains {
-  set insts [lmap member $members {$block findInst [lindex $member 1]}]
-  set clock [lindex $members 0 0]
+dict for {index chain} $chains {
+  lassign $chain clock insts
 
   # The chain's ends: the net into its first scan input, and the pin that
-  # its last scan output drives (scan_out, or the first of the buffers
-  # ahead of it).
+  # its last scan output drives (scan_out, or the first buffer ahead of it
+  # that drives nothing else).
   set head [[[lindex $insts 0] findITerm SI] getNet]
   set tail_net [[[lindex $insts end] findITerm QN] getNet]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -90,16 +145,27 @@ dict for {index members} $chains {
   set tail     $scan_out
   set net      $out_net
   while {$net ne $tail_net} {
-    set tail ""
+    set sinks 0
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        set tail [[$iterm getInst] findITerm A]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
       }
     }
-    if {$tail eq ""} {
+    incr sinks [llength [$net getBTerms]]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       utl::error FLW 925 "scan_out\[$index\] is not driven from the end of chain $index."
     }
-    set net [$tail getNet]
+
+    # A buffer that also drives logic stays on the old tail's output, and
+    # only the scan output's own branch below it moves.
+    if {$sinks > 1} {
+      break
+    }
+    set tail [$driver findITerm A]
+    set net  [$tail getNet]
   }
 
   # Leaves, latest first, each in the order the chain had.
@@ -112,6 +178,21 @@ dict for {index members} $chains {
     incr position
   }
   set order [lsort -real -index 1 [lsort -integer -index 2 $order]]
+
+  # The chain's first and last flops are port registers, which must lie
+  # near the mean arrival. The two flops nearest it move to the ends, at
+  # the cost of one step to a later clock at each end.
+  set mean [expr {-[dict get $clock_mean $clock]}]
+  set nearest [lsort -real -index 3 [lmap entry $order {list {*}$entry [expr {abs([lindex $entry 1] - $mean)}]}]]
+  set first [lindex $nearest 0 0]
+  set last  [lindex $nearest 1 0]
+  set middle {}
+  foreach entry $order {
+    if {[lindex $entry 0] ne $first && [lindex $entry 0] ne $last} {
+      lappend middle $entry
+    }
+  }
+  set order [list [list $first] {*}$middle [list $last]]
 
   # Stitch
   set previous $head

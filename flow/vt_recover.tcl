@@ -143,7 +143,7 @@ set floor        [expr {min($margin, $setup_before)}]
 utl::info FLW 965 [format "Before recovery: setup %.1f ps, hold %.1f ps, floor %.1f ps." $setup_before $hold_before $floor]
 
 set swapped 0
-foreach threshold {400 250 180 130 100 80 60 45 35 25} {
+foreach threshold {400 200 120 80 50} {
   set round {}
   foreach candidate $candidates {
     lassign $candidate inst master regular outputs
