@@ -25,13 +25,21 @@ propagated clocks from the tree on.
    S2      4d38dc0    1       synthesis           n/a       n/a        n/a       n/a       n/a    74,546 (70,150)     ``place_cts_fourth.rst``
    P4      4d38dc0    1       detailed placement  +24.7     0          n/a       n/a       n/a    73,435              ``place_cts_fourth.rst``
    C4      4d38dc0    1       clock tree          -4.5      -0.008     +4.3      n/a       n/a    n/a                 ``place_cts_fourth.rst``
+   R2      bdaea88    1       detailed route      -86.4     -1.136     -11.9     0         0      80,915              ``route_second.rst``
+   F1      bdaea88    1       full sign-off       -81.3     -1.08      -8.5      0         240    80,807 (10,559)     ``signoff_first.rst``
+   C4b     770cff2    1       clock tree          +0.1      0          +10.0     n/a       n/a    n/a                 ``signoff_first.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
 R1's figures are those of its bounded repair with global-route
 parasitics; its last incremental route overflowed (GRT-0116), and the stage
 wrote no database. S2 gives synthesized cells with the size check's logic
-cells in brackets. From S2 on the netlist is the smaller datapath. Runs C3
+cells in brackets. R2's figures are extracted before the Vt recovery, F1's
+are sign-off's own (its DRC count is the markers of rules that stock blocks
+do not break, its cells those of the placement check, with their area in
+um2 in brackets). C4b ran the tree stage again on P4 with the mended scan
+reorder and proved equal to the synthesized netlist; its hold figure is
+the repair's last. From S2 on the netlist is the smaller datapath. Runs C3
 and C3b started from the placement of P3. C3 (marked ``*``) ran
 the first form of the trunk change of 10e9d0e, without its gate moves and
 tree chains, and its figures are after repair with placement parasitics.
