@@ -738,7 +738,11 @@ are given in the interface specification, section 7.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz (10 ns). Scan is full, with eight chains, each inside
 one clock domain. The flow swaps flip-flops for ``SDFHx*`` and stitches the
-chains by location. ASAP7's scan flip-flop has only QN, so the chains invert.
+chains by location, one clock gate's flip-flops after another. Once the
+clock tree is built, each chain takes its flip-flops leaf by leaf, the latest
+leaf first, so that a shift step never goes to a later clock, and the two
+flip-flops nearest the clock's mean arrival take the chain's ends, which are
+port registers. ASAP7's scan flip-flop has only QN, so the chains invert.
 The RTL declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
 ``scan_out`` to 0, and the flow rewires it.
 
@@ -1117,13 +1121,21 @@ of ``srs_ingest`` (``srs_tready``, ``in_valid``, ``in_data``, ``in_user`` and
 and ``accepted_user``) run on the ungated ``clk``, and the gate enables of
 both units read no input.
 
+The tool balances the trees below the eight gates only coarsely (their
+means lay 85 ps apart in run C3). After the tree is built, a chain of
+``BUFx4f`` in front of each early gate, and in front of the branches that
+carry the ungated registers, brings every tree's mean arrival to the latest
+one (within 10 ps in run C4). Each gate is also moved to the middle of its
+registers before the tree is built, which shortens its output wire.
+
 ``axil_clk`` also enters at the west edge and clocks only the ``ctrl``
 registers of its domain (x = 0 to 20 um). The crossing paths are timed as
 ordinary paths, so any difference between the two insertion delays at the
 ``ctrl`` registers becomes skew on them. ``axil_clk`` is therefore carried
-alongside the ``clk`` trunk to the middle and back with the same buffer
-types, which makes its insertion delay match that of ``clk`` at all corners.
-Its port registers must lie within 94 ps of their mean.
+beside the ``clk`` trunk to its own trunk buffer in the middle, and after
+the tree a chain of ``BUFx4f`` in front of that buffer brings its mean
+arrival to that of ``clk`` (20 buffers, 7.8 ps apart in run C4). Its port
+registers must lie within 94 ps of their mean.
 
 11 Targets
 ==========
