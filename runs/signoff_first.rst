@@ -31,25 +31,25 @@ The table lists each check that did not pass, with its figure.
 
 .. table:: Checks that failed or stayed open in run F1
 
-   ===========  =================================================================  ============================================
-   Check        Figure                                                             Cause, next step
-   ===========  =================================================================  ============================================
-   equiv        40 solver registers and the weight SRAM's write enable differ     a logic change in the tree stage, found
-                from the synthesized netlist                                       below
-   gatesim      every test stalls on the final netlist (watchdog)                  the same fault
-   rtl          1,690 registers differ from the RTL                                the same fault, and unmatched names
-   power, ir    no activity: the workload stalls on the final netlist              the same fault
-   slack        setup -81.3 ps at SS (56 endpoints, srs_tdata into the ingest      hold buffers on the port inputs; ECO stage
-                port registers); hold -8.5 ps at FF (scan_in[2], 9 endpoints)
-   clocks       port registers 119.7 ps from their mean (limit 47 ps); clock-pin   chain heads after the reorder; long leaf
-                slew 194 ps at TT on 114 free-clock pins (limit 60 ps)             nets of the free-clock port registers
-   electrical   210 pins over the 320 ps slew limit at SS (92 before recovery)     repair and the recovery do not guard slew
-   drc          196 markers of M6.W.2, 44 of V7.M7.EN.1                            not yet examined
-   crossings    293 paths between ``clk`` and ``axil_clk`` without an entry        the two clocks are now declared related
-   structure    6 constant outputs, 30 unread inputs                               as specified; now listed with reasons
-   record       ``runs/signoff.csv`` has no row                                    the next full run uses ``--record``
-   goals        64 cycles a group against the locked 32                            one lane, listed as pending
-   ===========  =================================================================  ============================================
+   ==========  ================================================================  ==========================================
+   Check       Figure                                                            Cause, next step
+   ==========  ================================================================  ==========================================
+   equiv       40 solver registers and the weight SRAM's write enable differ     a logic change in the tree stage, found
+               from the synthesized netlist                                      below
+   gatesim     every test stalls on the final netlist (watchdog)                 the same fault
+   rtl         1,690 registers differ from the RTL                               the same fault, and unmatched names
+   power, ir   no activity: the workload stalls on the final netlist             the same fault
+   slack       setup -81.3 ps at SS (56 endpoints, srs_tdata into the ingest     hold buffers on the port inputs; ECO stage
+               port registers); hold -8.5 ps at FF (scan_in[2], 9 endpoints)
+   clocks      port registers 119.7 ps from their mean (limit 47 ps); clock-pin  chain heads after the reorder; long leaf
+               slew 194 ps at TT on 114 free-clock pins (limit 60 ps)            nets of the free-clock port registers
+   electrical  210 pins over the 320 ps slew limit at SS (92 before recovery)    repair and the recovery do not guard slew
+   drc         196 markers of M6.W.2, 44 of V7.M7.EN.1                           not yet examined
+   crossings   293 paths between ``clk`` and ``axil_clk`` without an entry       the two clocks are now declared related
+   structure   6 constant outputs, 30 unread inputs                              as specified; now listed with reasons
+   record      ``runs/signoff.csv`` has no row                                   the next full run uses ``--record``
+   goals       64 cycles a group against the locked 32                           one lane, listed as pending
+   ==========  ================================================================  ==========================================
 
 Placement, size, grid, bench, design, coverage, mutants, macros,
 parasitics, corners, lvs, exceptions, constrained, sdc, routing and lock
@@ -71,3 +71,24 @@ buffered the old last flop's output for both), the logic then saw the new
 last flop. The walk now stops below the first buffer that drives anything
 besides the scan output. The chain's first and last flops are also taken
 from those nearest the clock's mean, which answers the port-register skew.
+
+4 Own checks on the F1 database
+===============================
+
+.. table:: Own checks on the final database of run R2
+
+   ====================  ==========================================================  =======
+   Check                 Result                                                      Verdict
+   ====================  ==========================================================  =======
+   ``make scan_shift``   8 chains, 8,846 stages, every stage and scan_out as listed  pass
+   ``make vt_final``     RVT 80.5%, SLVT 6.5% of 80,807 cells                        pass
+   ``make clock_check``  functional port registers 57.9 ps from their mean at SS     fail
+                         (limit 47 ps); AXI4-Lite 11.4 ps from its feeding
+                         registers; skew over all registers 185.2 ps
+   ``make xcheck``       no control output unknown after the resets                  pass
+   ====================  ==========================================================  =======
+
+The clock check leaves the scan ports out, which is why it reads less than
+sign-off's port skew. After routing the free-clock port registers of the
+ingest moved later than the tree stage estimated (their leaf nets are long),
+and they set the spread.
