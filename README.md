@@ -84,7 +84,8 @@ committed ones, lints the RTL, runs the four-state check, runs `signoff run
 signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
 and holds the placed design to the floorplan, scan and Vt targets. It took
-10 minutes 51 seconds in a clean clone of commit ea57630 on this machine.
+12 minutes 10 seconds, with an empty HOME, in a clean clone of commit
+a778b24 on this machine.
 
 Stage targets are `make synth`, `floorplan`, `ir_floorplan`, `place`, `cts`,
 `route`, `eco`, `vt_recover` and `final`. `make own_checks` runs the
