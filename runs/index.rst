@@ -28,6 +28,8 @@ propagated clocks from the tree on.
    R2      bdaea88    1       detailed route      -86.4     -1.136     -11.9     0         0      80,915              ``route_second.rst``
    F1      bdaea88    1       full sign-off       -81.3     -1.08      -8.5      0         240    80,807 (10,559)     ``signoff_first.rst``
    C4b     770cff2    1       clock tree          +0.1      0          +10.0     n/a       n/a    n/a                 ``signoff_first.rst``
+   R3      770cff2    1       detailed route      -166.4    n/a        -43.6     0         0      80,260              ``route_third.rst``
+   F2      9a05ca9    1       full sign-off       -151.8    -1.30      -43.6     0         239    80,260 (10,519)     ``route_third.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 

@@ -1,0 +1,15 @@
+name,figure,value
+noctule_wcp,bench_predict_group_cycles,64
+noctule_wcp,bench_refresh_all_cycles,22943
+noctule_wcp,bench_refresh_cycles,5795
+noctule_wcp,cell_area_um2,10518.6
+noctule_wcp,core_area_um2,32650.7
+noctule_wcp,die_area_um2,33751.4
+noctule_wcp,excepted_endpoints,0
+noctule_wcp,exceptions,2
+noctule_wcp,hold_slack_ns,-0.043649
+noctule_wcp,period_ns,0.941
+noctule_wcp,setup_slack_ns,-0.151809
+noctule_wcp,synth_cells,74546
+noctule_wcp,timed_endpoints,37566
+noctule_wcp,wire_length_um,530027

@@ -14,17 +14,19 @@ The routed and recovered block of run R2 (commit bdaea88), 443.0 x 73.7 um:
 SRAM macros in black, flip-flops coloured by unit (predictor red, history
 magenta, ingest orange, update green, solver blue), other cells grey.
 
-The block is **not signed off**. The first full sign-off run (F1, on the
-routed and Vt-recovered database of run R2) ended SIGNOFF FAIL, and every
-miss stands in `signoff/pending` with its figure. Closed: the specification,
-the bit-exact model, the RTL (frozen at commit 65b594c, `runs/rtl_freeze.rst`),
-the bench with coverage and mutants (also in CI), the size check, the
-floorplan, grid, placement and routing checks, LVS, the scan shift
-simulation and the Vt shares. Open: the logic change that the scan reorder
-of the tree stage made (found and mended, not yet routed again), setup
-(-81.3 ps) and hold (-8.5 ps) of the routed block, port-register skew and
-clock slew, signal slew, two DRC rules, the placed cell count and the
-two-lane prediction goal.
+The block is **not signed off**. Two full sign-off runs have been made on
+routed and Vt-recovered databases: F1 (run R2) and F2 (run R3, after the
+scan-reorder fault that F1 found was mended), both SIGNOFF FAIL. In F2 the
+final netlist proves equal to the synthesized one and passes the gate-level
+bench, and 16 checks pass; every miss stands in `signoff/pending` with its
+figure. Closed: the specification, the bit-exact model, the RTL (frozen at
+commit 65b594c, `runs/rtl_freeze.rst`), the bench with coverage and mutants
+(also in CI), the size check, floorplan, grid, placement, routing, LVS,
+equivalence, crossings, the scan shift simulation and the Vt shares. Open:
+setup (-151.8 ps) and hold (-43.6 ps) of the routed block, whose ECO stage
+has not yet run on it, clock-pin and signal slew, two DRC rules, the proof
+against the RTL, the power and drop checks (stopped by a locked macro
+entry), the placed cell count and the two-lane prediction goal.
 
 ## Targets and results
 
@@ -33,23 +35,23 @@ on the typical-only SRAM views or on cell estimates are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | -81.3 ps routed, recovered and extracted (56 endpoints, srs_tdata into the ingest port registers); -4.5 ps after the tree; +24.7 ps after placement | F1, R2, C4, P4; bdaea88 |
-| Hold at FF | slack >= 0 | -8.5 ps routed (9 endpoints, scan_in[2] to the head of chain 2) | F1, bdaea88 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | -151.8 ps routed and recovered, no ECO (33 endpoints, srs_tuser and srs_tdata into the ingest port registers); -81.3 ps in F1; +0.1 ps after the tree (C4b) | F2, R3, C4b; 9a05ca9, 770cff2 |
+| Hold at SS and FF | slack >= 0 | -43.6 ps at SS, -35.1 ps at FF (shift paths out of the ingest port registers) | F2, 9a05ca9 |
 | Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, 18caa22 |
 | Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, 18caa22 |
 | Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, 18caa22 |
-| Placed cells | about 48,000 | 73,435 placed; 80,807 after routing and recovery (open) | P4, R2; 4d38dc0, bdaea88 |
+| Placed cells | about 48,000 | 73,435 placed; 80,260 after routing and recovery (open) | P4, R3; 4d38dc0, 770cff2 |
 | Synthesized logic cells (size check) | <= 96,000 | 70,150 | S2, 4d38dc0 |
-| SLVT share | <= 32% of cells | 14.3% placed, 6.5% after recovery | P4, F1 |
-| RVT share after recovery | >= 35% of cells | 80.5% (9,425 cells returned, timing unchanged) | F1, bdaea88 |
-| Port register skew | within 5% of the period of the mean | 39.9 ps of 47 ps after the tree (own check); 119.7 ps in sign-off after the reorder put late flops at the chain ends (open) | C4, F1 |
-| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off (the workload stalls on the final netlist); 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F1; ir_floorplan, 7bc6c64 |
+| SLVT share | <= 32% of cells | 14.3% placed, 8.0% after recovery | P4, R3 |
+| RVT share after recovery | >= 35% of cells | 78.5% (7,935 cells returned, timing unchanged) | R3, 770cff2 |
+| Port register skew | within 5% of the period of the mean | passes in sign-off; 32.2 ps of 47 ps in the own clock check | F2, 9a05ca9 |
+| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F2; ir_floorplan, 7bc6c64 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um) | P4, 4d38dc0 |
 | Bench on RTL | every run passes | 12 of 12 | F1, bdaea88 |
 | Coverage | 90% lines and branches | 99.66%, 99.27% | RTL freeze, 18caa22 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | RTL freeze, 18caa22 |
-| Equivalence, gate-level bench | pass | fail after the tree stage (scan reorder), mended in 770cff2 and proved on the tree database; not yet routed again | F1; 770cff2 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (`runs/signoff_first.rst`) | F1, bdaea88 |
+| Equivalence, gate-level bench | pass | pass (failed in F1, scan-reorder fault mended in 770cff2) | F2, 9a05ca9 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (`runs/route_third.rst`, `runs/signoff.csv`) | F2, 9a05ca9 |
 
 ## Layout of the repository
 
