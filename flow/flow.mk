@@ -23,6 +23,23 @@ ifneq ($(FLOW_RESTAMPED),yes)
 $(warning Files keep their own dates: scripts/restamp.sh failed.)
 endif
 
+# The flow's own rules know the power grid and macro scripts as inputs,
+# but not the other hook scripts. A stage result older than one of its
+# hooks is removed here, so that it and every later stage are built again.
+FLOW_HOOKS = 2_1_floorplan.odb:scan_swap.tcl \
+             3_1_place_gp_skip_io.odb:scan_stitch.tcl \
+             3_2_place_iop.odb:pins.tcl \
+             3_5_place_dp.odb:place_repair.tcl \
+             4_1_cts.odb:pre_cts.tcl,post_cts.tcl,scan_reorder.tcl \
+             5_1_grt.odb:grt_repair.tcl
+FLOW_SWEPT := $(shell $(FLOW_ROOT)/scripts/sweep_hooks.sh $(FLOW_RESULTS) $(FLOW_DIR) $(FLOW_HOOKS) || echo failed)
+ifneq ($(filter failed,$(FLOW_SWEPT)),)
+$(error scripts/sweep_hooks.sh failed)
+endif
+ifneq ($(strip $(FLOW_SWEPT)),)
+$(info Stage results older than their hook scripts, built again: $(FLOW_SWEPT))
+endif
+
 # Another file list, such as a frozen copy of the RTL, may replace rtl/*.sv.
 FLOW_RTL     ?=
 
@@ -61,7 +78,7 @@ route:
 # The ECO stage repairs the routed block on its own extraction and routes
 # the touched nets again. The routed database is kept as 5_route_pre_eco,
 # whose date tells whether the ECO has run on the current route.
-$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route

@@ -31,6 +31,13 @@ set m5_pitch     10.8
 set cut_pitch_m6 {0.078 0.078}
 set cut_pitch_m8 {0.114 0.114}
 
+# The M5 to M8 stacks pass M6 and M7 on pads as long as their via array.
+# Under a 1.6 um M8 strap that array had 20 rows, and the M6 pad stood
+# 1.536 um tall against the deck's largest vertical M6 width of 640 nm
+# (M6.W.2, 196 markers in run F2, with 43 of V7.M7.EN.1 on the same
+# stacks). Eight rows at 78 nm make a pad of 7 x 78 + 32 + 2 x 11 = 600 nm.
+set stack_rows 8
+
 # ==================================================================
 # Core grid
 # ==================================================================
@@ -47,7 +54,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8
 
 # ==================================================================
@@ -64,5 +71,5 @@ add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m6 -max_rows $stack_rows
 

@@ -84,5 +84,76 @@ proc build_trunk {port x y} {
 
 build_trunk clk      $trunk_x $trunk_y
 build_trunk axil_clk [expr {$trunk_x - 2000}] $trunk_y
+
+# ==================================================================
+# Leaf buffers of the free-clock registers
+# ==================================================================
+
+# The registers on the free clock (the port registers of srs_ingest and of
+# the request port, and the reset synchronizer) share the trunk net with
+# the clock gates, which spread over the whole strip. The tree builder
+# shared its 16 leaves between both, and in run R3 the 128 srs_tdata
+# registers along the north edge (x = 238 to 292 um) hung on leaves up to
+# 140 um away: 131.6 ps of clock slew at TT against a limit of 60, a late
+# and spread arrival, and hold buffers on srs_tdata that then cost 152 ps
+# of setup at SS. Each group of nearby free-clock registers gets a leaf
+# buffer of its own in its middle, so that the tree builder reaches it as
+# one sink and its leaf net stays a few microns long.
+set leaf_size    16
+set leaf_span_um 12.0
+set leaf_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu          [$block getDbUnitsPerMicron]
+set free_pins {}
+foreach iterm [[$block findNet clk_trunk] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend free_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+# Groups in order of x: a group closes at leaf_size registers or when the
+# next register lies leaf_span_um beyond the group's first.
+set groups {}
+set group  {}
+foreach entry [lsort -integer -index 0 $free_pins] {
+  if {[llength $group] > 0 &&
+      ([llength $group] >= $leaf_size ||
+       [lindex $entry 0] - [lindex $group 0 0] > $leaf_span_um * $dbu)} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $entry
+}
+if {[llength $group] > 0} {
+  lappend groups $group
+}
+
+set leaf_index 0
+foreach group $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  set count  [llength $group]
+  set net    [odb::dbNet_create $block clk_free_leaf_$leaf_index]
+  set buffer [odb::dbInst_create $block $leaf_master clk_free_leaf_buffer_$leaf_index]
+  foreach entry $group {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect [$block findNet clk_trunk]
+  [$buffer findITerm Y] connect $net
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  incr leaf_index
+}
+utl::info FLW 959 "[llength $free_pins] free-clock registers on $leaf_index leaf buffers of their own."
+
 global_connect
 detailed_placement

@@ -86,6 +86,22 @@ proc on_clock {inst} {
   return 0
 }
 
+# The pins whose slew a swap changes: the cell's outputs and the inputs
+# that they drive.
+proc slew_pins {outputs} {
+  set pins {}
+  foreach name $outputs {
+    set pin [get_pins $name]
+    lappend pins $pin
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
 set db [ord::get_db]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -106,7 +122,7 @@ foreach inst [$block getInsts] {
       lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
-  lappend candidates [list $inst $master $regular $outputs]
+  lappend candidates [list $inst $master $regular $outputs [slew_pins $outputs]]
 }
 utl::info FLW 964 "[llength $candidates] LVT and SLVT cells can return to RVT."
 
@@ -116,6 +132,18 @@ proc cell_slack {outputs} {
     set slack [get_property [get_pins $name] slack_max]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst slew in ps over the given pins and both corners.
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
     }
   }
   return $worst
@@ -139,8 +167,13 @@ proc worst_ps {side} {
 set setup_before [worst_ps max]
 set hold_before  [worst_ps min]
 set margin       [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10.0}]
+# An RVT cell drives a slower edge. Run F2 ended with 115 pins over the
+# 320 ps slew limit at SS after the recovery, so a swapped cell goes back
+# when a pin that it drives passes this guard.
+set slew_guard   [expr {[info exists ::env(VT_SLEW_GUARD)] ? $::env(VT_SLEW_GUARD) : 290.0}]
 set floor        [expr {min($margin, $setup_before)}]
-utl::info FLW 965 [format "Before recovery: setup %.1f ps, hold %.1f ps, floor %.1f ps." $setup_before $hold_before $floor]
+utl::info FLW 965 [format "Before recovery: setup %.1f ps, hold %.1f ps, floor %.1f ps, slew guard %.0f ps, %d pins over the slew limit." \
+  $setup_before $hold_before $floor $slew_guard [sta::max_slew_violation_count]]
 
 set swapped 0
 foreach threshold {400 200 120 80 50} {
@@ -160,8 +193,9 @@ foreach threshold {400 200 120 80 50} {
   for {set pass 0} {$pass < 4} {incr pass} {
     set before $returned
     foreach candidate $round {
-      lassign $candidate inst master regular outputs
-      if {[$inst getMaster] eq $regular && [cell_slack $outputs] < $margin} {
+      lassign $candidate inst master regular outputs pins
+      if {[$inst getMaster] eq $regular &&
+          ([cell_slack $outputs] < $margin || [worst_slew $pins] > $slew_guard)} {
         $inst swapMaster $master
         incr returned
       }
@@ -207,8 +241,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 968 [format "After recovery: %d cells swapped, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells." $swapped \
   [expr {100.0 * $count(R) / $total}] [expr {100.0 * $count(L) / $total}] [expr {100.0 * $count(SL) / $total}] $total]
-utl::info FLW 969 [format "After recovery: setup %.1f ps (before %.1f), hold %.1f ps (before %.1f)." \
-  $setup_after $setup_before $hold_after $hold_before]
+utl::info FLW 969 [format "After recovery: setup %.1f ps (before %.1f), hold %.1f ps (before %.1f), %d pins over the slew limit." \
+  $setup_after $setup_before $hold_after $hold_before [sta::max_slew_violation_count]]
 
 # ==================================================================
 # Swap list
