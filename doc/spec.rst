@@ -753,8 +753,9 @@ Synthesis maps flip-flops and clock buffers to one flavour, and logic to LVT
 and SLVT, with SLVT at most 32% of cells at every stage. After routing, a
 recovery stage swaps cells to RVT by slack until RVT is at least 35% of
 cells, with setup at SS and hold at FF met on a fresh extraction in which
-every net is annotated. Only footprint-equal masters change, and the routing
-is kept.
+every net is annotated. A swapped cell goes back when a pin that it drives
+passes 290 ps of slew (the limit is 320 ps). Only footprint-equal masters
+change, and the routing is kept.
 
 7 Timing budget
 ===============
@@ -1037,12 +1038,16 @@ M1 to M4 are blocked.
 --------
 
 Signals use M1 to M7, and M8 and M9 carry power. M1 and M2 rails follow the
-rows. Vertical M5 straps pick the rails up, and over each macro a macro grid
-of M5 straps picks up the macro's horizontal M4 supply rails. M6 and M7
-straps join M5 to the main mesh of M8 (horizontal) and M9 (vertical). The
-block's supply pins are its M9 straps. The starting widths are 0.544 um on M7
-and 1.6 um on M8 and M9, and the widths and pitches of M7 to M9 are set by an
-IR run on the floorplan grid with the planned power, before placement.
+rows. Vertical M5 straps (0.12 um, 10.8 um apart) pick the rails up, and over
+each macro a macro grid of M5 straps picks up the macro's horizontal M4 supply
+rails, with M6 straps tying them together. Via stacks join the M5 straps to
+the main mesh of M8 (horizontal) and M9 (vertical), 1.6 um wide and 8 um
+apart for each rail; M6 and M7 carry no core straps and are left to the
+signals. The block's supply pins are its M9 straps. A via stack from M5 to M8
+has at most 8 rows of cuts at 78 nm, so that its M6 pad stands 600 nm tall,
+within the deck's largest vertical M6 width of 640 nm (M6.W.2). The widths
+and pitches of M8 and M9 were set by an IR run on the floorplan grid with the
+planned power, before placement.
 
 9.2 Power estimate
 ------------------
@@ -1120,6 +1125,14 @@ of ``srs_ingest`` (``srs_tready``, ``in_valid``, ``in_data``, ``in_user`` and
 ``in_last``) and of the predictor's request port (``req_ready``, ``accepted``
 and ``accepted_user``) run on the ungated ``clk``, and the gate enables of
 both units read no input.
+
+The ungated registers share the trunk net with the eight gates, which spread
+over the whole strip. Left to the tool, the ``srs_tdata`` registers along the
+north edge hung on leaves up to 140 um away (run R3: 131.6 ps of clock slew
+at TT against 60 ps, and a late, spread arrival). Before the tree is built,
+each group of up to 16 ungated registers within 12 um in x therefore gets a
+``BUFx12f`` leaf buffer of its own at its middle, and the tree reaches the
+group as one sink.
 
 The tool balances the trees below the eight gates only coarsely (their
 means lay 85 ps apart in run C3). After the tree is built, a chain of
