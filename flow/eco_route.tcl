@@ -16,6 +16,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Nets that the repair makes or changes are estimated from placement; the
+# others keep the extraction. Without a source, new nets had no wire at
+# all: in the ECO trial on run R3 the hold repair strung buffers on
+# srs_tdata across 25 um hops that it could not see, and setup fell from
+# -166 to -597 ps on the routed result.
+::est::set_parasitics_src placement
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -56,24 +63,46 @@ repair_design -slew_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
 detailed_placement
+
+# The nets of every instance that is new, gone, resized or moved.
+proc touched_nets {before after} {
+  set touched {}
+  dict for {name entry} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
+      foreach net [lindex $entry 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+      foreach net [lindex $entry 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+  return $touched
+}
+
+# Legalizing moves new buffers off the places that the repair assumed, so
+# the nets of moved cells are estimated again on the legal places, and a
+# second setup pass mends what legalizing broke before anything is routed.
+set estimated 0
+foreach name [dict keys [touched_nets $before [snapshot]]] {
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $net] == 1} {
+    ::est::estimate_parasitic_net $net
+    incr estimated
+  }
+}
+utl::info FLW 982 "$estimated nets estimated again on the legal places."
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
+detailed_placement
 check_placement -verbose
 
-set after [snapshot]
-set touched {}
-dict for {name entry} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
-    foreach net [lindex $entry 3] {
-      dict set touched $net 1
-    }
-  }
-}
-dict for {name entry} $before {
-  if {![dict exists $after $name]} {
-    foreach net [lindex $entry 3] {
-      dict set touched $net 1
-    }
-  }
-}
+set touched [touched_nets $before [snapshot]]
 set block [ord::get_db_block]
 set cleared 0
 foreach name [dict keys $touched] {

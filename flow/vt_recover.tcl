@@ -29,7 +29,7 @@ proc loaded {name} {
   } else {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   }
-  if {[llength $net] == 0 || [catch {get_full_name $net} net_name]} {
+  if {[llength $net] == 0 || $net eq "NULL" || [catch {get_full_name $net} net_name]} {
     return 0
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
