@@ -26,6 +26,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set setup_in [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_in  [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+# The port pins crowd the north and west edges, and in run R4 the ECO's
+# incremental route, which accepts congestion, rerouted srs_tuser[1]
+# with 37.6 fF where it had a few. The nets on the block's ports are
+# left as they are.
+set kept_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_ports $net
+  }
+}
+utl::info FLW 983 "[llength $kept_ports] port nets left untouched."
 
 # ==================================================================
 # Repair
@@ -51,6 +67,28 @@ proc snapshot {} {
   return $state
 }
 
+# Legalizing with every cell free moved thousands of neighbours of the
+# new buffers in run R4 (3,010 nets touched), and each moved cell's nets
+# were routed again. Cells that the repair left as they were are locked
+# while the new and resized ones are legalized.
+proc legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 984 "[llength $locked] unchanged cells held in place while legalizing."
+}
+
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
@@ -62,7 +100,7 @@ repair_design -slew_margin 10 -verbose
 # (stitchTrees from UnbufferMove, signal 11), so it is left out here.
 repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
-detailed_placement
+legalize $before
 
 # The nets of every instance that is new, gone, resized or moved.
 proc touched_nets {before after} {
@@ -99,7 +137,7 @@ utl::info FLW 982 "$estimated nets estimated again on the legal places."
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
-detailed_placement
+legalize $before
 check_placement -verbose
 
 set touched [touched_nets $before [snapshot]]
@@ -127,7 +165,32 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+foreach net $kept_ports {
+  $net setDoNotTouch 0
+}
 write_db $results/5_route_eco.odb
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+
+# ==================================================================
+# Judge the result
+# ==================================================================
+
+# The database is written, so extraction may now drop the router's
+# patches in memory. The ECO stands only if setup and hold on a fresh
+# extraction are no worse than on the routed block it started from;
+# otherwise the stage keeps that block (flow.mk reads the verdict).
+source $::env(NOCTULE_FLOW)/layer_rc.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_route_eco.spef
+read_spef $results/5_route_eco.spef
+set setup_out [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_out  [expr {1e12 * [sta::worst_slack_cmd min]}]
+set verdict [open $results/eco_verdict.txt w]
+if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in)} {
+  puts $verdict "kept"
+  utl::info FLW 985 [format "ECO kept: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f)." $setup_out $setup_in $hold_out $hold_in]
+} else {
+  puts $verdict "rejected"
+  utl::warn FLW 986 [format "ECO rejected: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f); the routed block stays." $setup_out $setup_in $hold_out $hold_in]
+}
+close $verdict

@@ -76,14 +76,25 @@ route:
 	$(FLOW_ORFS) route
 
 # The ECO stage repairs the routed block on its own extraction and routes
-# the touched nets again. The routed database is kept as 5_route_pre_eco,
-# whose date tells whether the ECO has run on the current route.
+# the touched nets again. It always starts from the routed block
+# (5_3_fillcell), which is also kept as 5_route_pre_eco, whose date tells
+# whether the ECO has run on the current route. 5_route becomes the ECO's
+# result only if eco_route.tcl judged it no worse than the routed block.
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl
+	rm -f $(FLOW_RESULTS)/eco_verdict.txt
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
-	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
+	verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO $$verdict" && \
+	if [ "$$verdict" = kept ]; then \
+	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	elif [ "$$verdict" = rejected ]; then \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
+	else \
+	  echo "ECO verdict unreadable: $$verdict" >&2; exit 1; \
+	fi
 
 eco: route
 	$(MAKE) -f $(FLOW_DIR)/flow.mk $(FLOW_RESULTS)/5_route_pre_eco.odb
