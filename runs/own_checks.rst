@@ -35,6 +35,11 @@ that it can fail.
    ``make vt_final``           copy of ``3_place.odb`` of run P3 with      exit 1: ``FAIL: SLVT 83.0% is above the
                                every RVT cell swapped to its SLVT twin     cap of 32%`` and ``FAIL: RVT 0.0% is below
                                                                            the floor of 35%``
+   ECO verdict                 the judging part of ``eco_route.tcl`` in    ``ECO rejected: setup -100.0 ps (from
+   (``eco_route.tcl``)         ``tclsh`` with the worst slack stubbed to   -26.6)``, ``eco_verdict.txt`` reads
+                               -100 ps against -26.6 ps before the ECO     ``rejected``; stubbed to -10 ps: ``kept``
+   ECO verdict reader          ``eco_verdict.txt`` holding ``garbage``     exit 1: ``ECO verdict unreadable: garbage``
+   (``flow/flow.mk``)          (the recipe's lines run in ``bash``)
    ==========================  ==========================================  ==========================================
 
 The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)
