@@ -120,3 +120,62 @@ delay chains had put every group within 10 ps on placement estimates.
 
 ``make signoff`` thus ran from a clean checkout to its end: it exited
 with an error, as it must while sign-off fails.
+
+4 The ECO in its new form and sign-off (F4)
+===========================================
+
+``git pull`` to 1a42af5 in the clone and ``make signoff`` again: the
+restamped ECO scripts made the ECO stage run again from the routed block,
+and everything after it followed. Lines from ``eco_route.log``::
+
+   worst slack max -26.58
+   worst slack min -14.25
+   [INFO FLW-0983] 409 port nets left untouched.
+   [INFO RSZ-0038] Inserted 52 buffers in 50 nets.
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO FLW-0984] 81405 unchanged cells held in place while legalizing.
+   [INFO FLW-0981] 556 nets touched by the repair, 285 wires taken off.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0985] ECO kept: setup 0.3 ps (from -26.6), hold 2.8 ps (from -14.2).
+
+The stage took about 36 minutes. The recovery then returned 8,225 cells
+to RVT (RVT 79.1%, LVT 13.1%, SLVT 7.8% of 81,685 cells) with setup
++0.5 ps, hold +2.8 ps and no pin over the slew limit at SS on its own
+extraction. Sign-off::
+
+   SIGNOFF FAIL noctule_wcp (not signed off): 19 passed; failed: drc,
+   record; open: rtl, power, ir, slack, clocks, electrical, goals
+
+.. table:: Open checks in run F4
+
+   ==========  ===============================================================  ======================================
+   Check       Figure                                                           Cause, next step
+   ==========  ===============================================================  ======================================
+   slack       register setup at SS passes; output setup -12.9 ps at SS,        sign-off's extraction reads the scan
+               ``root_file[12][7]`` to ``scan_out[7]`` (3 of 181 outputs);      outputs 13 ps slower than the flow's;
+               hold -0.6 ps at FF, ``in_data[85]`` to ``fifo_data[2][85]``      the ECO's hold margin is 5 ps
+   clocks      port skew 52.7 ps at SS (limit 47.05, 74 of 293 port regs);      routed free-clock mean 29 ps early;
+               clock-pin slew 238.3 ps at TT on 11 history registers            leaf 7 of the history tree spans 70 um
+                                                                                and carries an SRAM clock pin
+   electrical  17 pins over 320 ps at TT (325.8 ps), 32 at FF (345.3 ps)        the flow repairs at SS and FF only
+   rtl         1,652 registers not proved (926 RTL registers without a          register arrays; run R5 has the fix
+               partner)
+   power, ir   stop on the locked ``[power.macro_mw]`` fakeram_256x128 entry    locked limit
+   goals       64 cycles a group against the locked 32                          one lane
+   drc         passes on the 72 windows drawn                                   the pending row is removed
+   record      setup and hold moved from F2's figures                           renewed with ``--only slack --record``
+   ==========  ===============================================================  ======================================
+
+Own checks: the four-state check, floorplan checks, Vt shares (RVT 79.1%,
+SLVT 7.8%) and the scan shift simulation through all 8 chains pass. The
+clock check fails: ``clk`` port registers spread 55.3 ps from their mean
+at SS (limit 47.0 ps; the free-clock group's mean is 628.0 ps against the
+block's 657.4 ps) and ``axil_clk`` is +38.2 ps from the ``clk`` registers
+that feed it (limit 30 ps; +11.9 ps at FF). Both come from the tree as
+routed, not from the ECO (R4's routed block read 55.2 and 34.2 ps).
+
+Next steps: balance the tree's groups on routed parasitics (a clock ECO
+that adds delay in front of the free-clock leaf buffers and trims the
+``axil_clk`` chain), give each SRAM clock pin a leaf of its own, a hold
+margin of 10 ps and a scan-output margin in the ECO, and the synthesis
+change of run R5.
