@@ -30,10 +30,22 @@ propagated clocks from the tree on.
    C4b     770cff2    1       clock tree          +0.1      0          +10.0     n/a       n/a    n/a                 ``signoff_first.rst``
    R3      770cff2    1       detailed route      -166.4    n/a        -43.6     0         0      80,260              ``route_third.rst``
    F2      9a05ca9    1       full sign-off       -151.8    -1.30      -43.6     0         239    80,260 (10,519)     ``route_third.rst``
+   E1      8bdaf4d    1       ECO trial on R3     -596.9    n/a        -4.4      n/a       0      n/a                 ``eco_first.rst``
+   R4      8bdaf4d    1       detailed route      -26.6     -0.26      -14.3     0         0      n/a                 ``route_fourth.rst``
+   E2      12e97a7    1       ECO in R4           -550.5    n/a        +2.2      n/a       0      81,685              ``route_fourth.rst``
+   F3      12e97a7    1       full sign-off       -493.3    -21.8      -2.5      0         0      81,685 (10,642)     ``route_fourth.rst``
+   F4      1a42af5    1       full sign-off       -12.9     -0.023     -0.6      0         0      81,685 (10,642)     ``route_fourth.rst``
+   R5      92e36b6    1       global route        -197.4    -3.38      -20.2     0         n/a    79,991              ``synth_map.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
-R1's figures are those of its bounded repair with global-route
+R4 is ``make signoff`` in a clean clone; its figures are extracted after
+detailed routing, before the ECO. E1 and E2 give the recovery stage's
+extraction of the ECO's result. F4's WNS is sign-off's output setup
+(register setup passes) and its hold is at FF; the flow's own extraction
+read +0.5 ps and +2.8 ps. R5 (branch commit with the synthesis change of
+``synth_map.rst``) gives global-route figures; its detailed route was
+ended by the out-of-memory killer. R1's figures are those of its bounded repair with global-route
 parasitics; its last incremental route overflowed (GRT-0116), and the stage
 wrote no database. S2 gives synthesized cells with the size check's logic
 cells in brackets. R2's figures are extracted before the Vt recovery, F1's

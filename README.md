@@ -10,23 +10,28 @@ one SRS period ahead. It is one flat block, `noctule_wcp`, on ASAP7 at
 
 ![Placed block](runs/layout.png)
 
-The routed and recovered block of run R2 (commit bdaea88), 443.0 x 73.7 um:
-SRAM macros in black, flip-flops coloured by unit (predictor red, history
-magenta, ingest orange, update green, solver blue), other cells grey.
+The routed, ECO-repaired and recovered block of run F4 (commit 1a42af5),
+443.0 x 73.7 um: SRAM macros in black, flip-flops coloured by unit
+(predictor red, history magenta, ingest orange, update green, solver
+blue), other cells grey.
 
-The block is **not signed off**. Two full sign-off runs have been made on
-routed and Vt-recovered databases: F1 (run R2) and F2 (run R3, after the
-scan-reorder fault that F1 found was mended), both SIGNOFF FAIL. In F2 the
-final netlist proves equal to the synthesized one and passes the gate-level
-bench, and 16 checks pass; every miss stands in `signoff/pending` with its
-figure. Closed: the specification, the bit-exact model, the RTL (frozen at
-commit 65b594c, `runs/rtl_freeze.rst`), the bench with coverage and mutants
-(also in CI), the size check, floorplan, grid, placement, routing, LVS,
-equivalence, crossings, the scan shift simulation and the Vt shares. Open:
-setup (-151.8 ps) and hold (-43.6 ps) of the routed block, whose ECO stage
-has not yet run on it, clock-pin and signal slew, two DRC rules, the proof
-against the RTL, the power and drop checks (stopped by a locked macro
-entry), the placed cell count and the two-lane prediction goal.
+The block is **not signed off**. The latest full sign-off run, F4, judged
+the block that `make signoff` built in a clean clone (runs R4 and F4,
+`runs/route_fourth.rst`): SIGNOFF FAIL with 19 checks passed. Closed: the
+specification, the bit-exact model, the RTL (frozen at commit 65b594c,
+`runs/rtl_freeze.rst`), the bench with coverage and mutants (also in CI),
+the size check, floorplan, grid, placement, routing, DRC on the drawn
+windows (the via-stack fix removed M6.W.2 and V7.M7.EN.1), LVS,
+equivalence, the gate-level bench, crossings, register setup at SS, the
+scan shift simulation, the Vt shares and signal slew at SS. Open, each in
+`signoff/pending` with its figure: output setup -12.9 ps on three scan
+outputs and hold -0.6 ps on one endpoint at FF; port-register skew
+(52.7 ps against 47.05) and clock-pin slew on one history leaf; signal
+slew on 17 pins at TT and 32 at FF; the proof against the RTL (register
+arrays renamed by synthesis; a fix is tried in run R5, not yet in the
+flow); power and drop, stopped by a locked macro entry; the placed cell
+count; the two-lane prediction goal. The own clock check also fails
+(55.3 ps port spread, 38.2 ps AXI4-Lite offset).
 
 ## Targets and results
 
@@ -35,23 +40,23 @@ on the typical-only SRAM views or on cell estimates are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | -151.8 ps routed and recovered, no ECO (33 endpoints, srs_tuser and srs_tdata into the ingest port registers); -81.3 ps in F1; +0.1 ps after the tree (C4b) | F2, R3, C4b; 9a05ca9, 770cff2 |
-| Hold at SS and FF | slack >= 0 | -43.6 ps at SS, -35.1 ps at FF (shift paths out of the ingest port registers) | F2, 9a05ca9 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | registers pass; -12.9 ps on output scan_out[7] (3 of 181 outputs); +0.5 ps on the flow's extraction | F4, 1a42af5 |
+| Hold at SS and FF | slack >= 0 | -0.6 ps at FF (1 endpoint); +2.8 ps on the flow's extraction | F4, 1a42af5 |
 | Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, 18caa22 |
 | Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, 18caa22 |
 | Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, 18caa22 |
-| Placed cells | about 48,000 | 73,435 placed; 80,260 after routing and recovery (open) | P4, R3; 4d38dc0, 770cff2 |
+| Placed cells | about 48,000 | 81,685 after routing, ECO and recovery (open) | F4, 1a42af5 |
 | Synthesized logic cells (size check) | <= 96,000 | 70,150 | S2, 4d38dc0 |
-| SLVT share | <= 32% of cells | 14.3% placed, 8.0% after recovery | P4, R3 |
-| RVT share after recovery | >= 35% of cells | 78.5% (7,935 cells returned, timing unchanged) | R3, 770cff2 |
-| Port register skew | within 5% of the period of the mean | passes in sign-off; 32.2 ps of 47 ps in the own clock check | F2, 9a05ca9 |
-| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F2; ir_floorplan, 7bc6c64 |
+| SLVT share | <= 32% of cells | 7.8% after recovery | F4, 1a42af5 |
+| RVT share after recovery | >= 35% of cells | 79.1% (8,225 cells returned, no slew pin over at SS) | F4, 1a42af5 |
+| Port register skew | within 5% of the period of the mean | 52.7 ps of 47.05 ps in sign-off (open); 55.3 ps in the own clock check | F4, 1a42af5 |
+| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F4; ir_floorplan, 7bc6c64 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 12 of 12 | F1, bdaea88 |
+| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F4, 1a42af5 |
 | Coverage | 90% lines and branches | 99.66%, 99.27% | RTL freeze, 18caa22 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | RTL freeze, 18caa22 |
-| Equivalence, gate-level bench | pass | pass (failed in F1, scan-reorder fault mended in 770cff2) | F2, 9a05ca9 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (`runs/route_third.rst`, `runs/signoff.csv`) | F2, 9a05ca9 |
+| Equivalence, gate-level bench | pass | pass | F4, 1a42af5 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (`runs/route_fourth.rst`) | F4, 1a42af5 |
 
 ## Layout of the repository
 
@@ -100,7 +105,15 @@ dates each tracked file by its last commit first (`scripts/restamp.sh`), so
 a fresh checkout reuses a build folder whose inputs have not changed.
 `build/` may be a link to a cache folder.
 
-`make signoff` has not yet run to its end from a clean checkout. A clean
-clone of commit fed8766 rebuilt synthesis, floorplan, placement and the
-tree with the same database checksums as the working build and was stopped
-in detailed routing to free the machine; the hand-off target has not run.
+`make signoff` ran to its end in a clean clone with an empty build
+folder and an empty HOME (run R4, commit 8bdaf4d to the routed block,
+then 12e97a7 and 1a42af5 pulled in for the ECO stage, runs F3 and F4),
+in about 80 minutes to the routed block, 36 for the ECO, 20 for the
+recovery and 10 for the sign-off command; it exits with an error while
+sign-off or an own check fails. The ECO stage keeps its result only when
+a fresh extraction reads setup and hold no worse than the routed block's
+(`eco_verdict.txt`). A stage result older than one of its hook scripts is
+rebuilt (`scripts/sweep_hooks.sh`). The hand-off target ran on the final
+database of F4 (one session per corner). Detailed routing needs about
+28 GB, so two routes or a route beside a sign-off run do not fit in
+47 GB.
