@@ -90,9 +90,8 @@ It checks the model, regenerates the bench vectors and compares them with the
 committed ones, lints the RTL, runs the four-state check, runs `signoff run
 signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
-and holds the placed design to the floorplan, scan and Vt targets. It took
-12 minutes 10 seconds, with an empty HOME, in a clean clone of commit
-a778b24 on this machine.
+and holds the placed design to the floorplan, scan and Vt targets. It took 9 minutes 28 seconds, with an empty HOME, in a clean clone of commit
+deeeeb1 on this machine.
 
 Stage targets are `make synth`, `floorplan`, `ir_floorplan`, `place`, `cts`,
 `route`, `eco`, `vt_recover` and `final`. `make own_checks` runs the
