@@ -50,7 +50,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
-.PHONY: synth floorplan place_global place cts route eco vt_recover final
+.PHONY: synth floorplan place_global place cts global_route route eco vt_recover final
 .PHONY: ir_floorplan power_sources floorplan_check place_report clean_flow
 
 # ==================================================================
@@ -71,6 +71,9 @@ place:
 
 cts:
 	$(FLOW_ORFS) cts
+
+global_route:
+	$(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route:
 	$(FLOW_ORFS) route
