@@ -1107,7 +1107,8 @@ balanced tree reaches both ends, 197.5 um each way, so the leaves at either
 end have the same insertion delay. A trunk costs about 55 ps per 100 um
 (estimate), and the unloaded part adds about 110 ps to all leaves alike.
 
-The port registers must lie within 5% of the period (47 ps) of their mean.
+The port registers must lie within 5% of the period (47 ps) of the mean
+arrival of all the clock's registers, from which the port budgets count.
 The ``clk`` port registers spread over x = 0 to 150 um. A buffered trunk from
 the west edge feeding them in passing would spread them by about 80 ps, which
 the balanced tree avoids, leaving only local skew.
@@ -1149,6 +1150,16 @@ beside the ``clk`` trunk to its own trunk buffer in the middle, and after
 the tree a chain of ``BUFx4f`` in front of that buffer brings its mean
 arrival to that of ``clk`` (20 buffers, 7.8 ps apart in run C4). Its port
 registers must lie within 94 ps of their mean.
+
+The chains balance placement estimates, and the routed tree differs from
+them. On the routed block of run R4 the ungated port registers arrived up to
+52 ps before the mean of all ``clk`` registers, and the ``axil_clk``
+registers 34 ps after the ``clk`` registers that meet them. The ECO stage
+therefore takes the arrivals again on the extracted parasitics before it
+repairs timing. Each ungated leaf whose port registers are on average more
+than half a buffer early gets ``BUFx4f`` delay buffers in front of its leaf
+buffer, in two rounds, and buffers come out of the ``axil_clk`` chain while
+that brings the offset nearer to zero, each counted with its routed delay.
 
 11 Targets
 ==========

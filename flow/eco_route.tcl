@@ -92,14 +92,90 @@ proc legalize {before} {
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
+source $::env(NOCTULE_FLOW)/eco_clock.tcl
+
 # Slew on the routed wires first: run F1 had 92 pins over the limit
 # before the Vt recovery.
 repair_design -slew_margin 10 -verbose
 
+# ==================================================================
+# Wire-limited fanout
+# ==================================================================
+
+# In run F4 a select net of 88 loads within 14 x 11 um (net17582) read
+# 319 ps at SS, 326 ps at TT and 345 ps at FF against the 320 ps limit,
+# while its driver's edge was 44 ps: the slew was the wire's, which
+# resizing cannot mend, and sign-off's TT and FF views read it higher
+# than the flow's. Nets of 32 loads or more whose worst load slew passes
+# 240 ps are split by x into groups of at most 24 loads, each behind a
+# buffer of its own.
+set split_nets 0
+set ::eco_splits 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 33 || [$net isDoNotTouch]} {
+    continue
+  }
+  set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+  if {[llength $sta_net] != 1} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $pin]
+  }
+  if {$worst <= 240.0} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 24.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+      lappend pins [lindex $load 2]
+    }
+    # Without -buffer_name, insert_buffer crashed (signal 11 in makeNewInstName).
+    set name eco_split_[incr ::eco_splits]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $sta_net -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net
+    # The buffer's name gets a number appended, so it is found as the
+    # driver of the first load's new net.
+    set buffer ""
+    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+      utl::error FLW 978 "insert_buffer made no buffer on [$net getName]."
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split_nets
+  utl::info FLW 977 [format "%s: %d loads, worst slew %.1f ps, split into %d groups." [$net getName] [llength $loads] $worst $groups]
+}
+utl::info FLW 977 "$split_nets nets split by their loads."
+
 # Buffer removal crashed in the resizer on the routed database
 # (stitchTrees from UnbufferMove, signal 11), so it is left out here.
-repair_timing -setup -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
+# Sign-off's extraction read output paths up to 13 ps and hold up to
+# 3.4 ps worse than the flow's in run F4, so setup keeps 15 ps and hold
+# 12 ps here.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 12 -max_iterations 1000 -verbose
 legalize $before
 
 # The nets of every instance that is new, gone, resized or moved.
@@ -136,11 +212,14 @@ foreach name [dict keys [touched_nets $before [snapshot]]] {
 utl::info FLW 982 "$estimated nets estimated again on the legal places."
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
 legalize $before
 check_placement -verbose
 
 set touched [touched_nets $before [snapshot]]
+foreach name $::eco_clock_nets {
+  dict set touched $name 1
+}
 set block [ord::get_db_block]
 set cleared 0
 foreach name [dict keys $touched] {

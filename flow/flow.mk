@@ -83,7 +83,7 @@ route:
 # (5_3_fillcell), which is also kept as 5_route_pre_eco, whose date tells
 # whether the ECO has run on the current route. 5_route becomes the ECO's
 # result only if eco_route.tcl judged it no worse than the routed block.
-$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl
+$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_clock.tcl
 	rm -f $(FLOW_RESULTS)/eco_verdict.txt
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract

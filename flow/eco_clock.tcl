@@ -1,0 +1,275 @@
+# ------------------------------------------------------------------
+# eco_clock.tcl  Clock arrivals set on the routed tree
+# ------------------------------------------------------------------
+
+# Sourced by eco_route.tcl once the routed parasitics are read. The delay
+# chains of the clock tree step balance placement estimates, and in run
+# F4 the routed tree left the free-clock registers 29 ps before the port
+# registers' mean (port skew 52.7 ps against 47.05), the AXI4-Lite
+# registers 38 ps after the clk registers that feed them. Every net that
+# changes here is listed in ::eco_clock_nets, so that its wire is taken
+# off and routed again with the repair's nets.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set ::eco_clock_nets {}
+set ::eco_estimate   {}
+set_wire_rc -clock -layer M5
+
+proc clock_net_changed {net {new 0}} {
+  lappend ::eco_clock_nets [$net getName]
+  if {$new} {
+    lappend ::eco_estimate [$net getName]
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# New nets get placement estimates, as the repair's do. A changed net
+# keeps its extracted parasitics, which are better than an estimate: the
+# pin that it gains sits within a micron of the pin that it lost.
+proc estimate_changed {} {
+  foreach name [lsort -unique $::eco_estimate] {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $net] == 1} {
+      ::est::estimate_parasitic_net $net
+    }
+  }
+  set ::eco_estimate {}
+}
+
+# ==================================================================
+# Arrivals
+# ==================================================================
+
+# Registers that capture from an input port or launch to an output port
+# in functional mode, counted as clock_check.tcl counts them.
+proc port_registers {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_*}]
+  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_*}]
+  set found {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 200 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $found
+}
+
+# The clk registers that launch into the AXI4-Lite registers or capture
+# from them.
+proc crossing_registers {} {
+  set found {}
+  foreach path [find_timing_paths -from [get_clocks clk] -to [get_clocks axil_clk] -path_delay max -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -from [get_clocks axil_clk] -to [get_clocks clk] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $found
+}
+
+# Slow-corner latency in ps of each register of a clock, by register name.
+proc arrivals {clock} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    dict set found [get_full_name [$pin instance]] [expr {1e12 * [dict get $corners slow]}]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Mean of all clk registers, as sign-off takes it, and the largest
+# distance of a port register from it.
+proc port_spread {ports} {
+  set all {}
+  set values {}
+  dict for {name value} [arrivals clk] {
+    lappend all $value
+    if {[dict exists $ports $name]} {
+      lappend values $value
+    }
+  }
+  set mean [mean_of $all]
+  set spread 0.0
+  foreach value $values {
+    set spread [expr {max($spread, abs($value - $mean))}]
+  }
+  return [list $mean $spread [llength $values]]
+}
+
+estimate_changed
+set ports    [port_registers]
+set crossing [crossing_registers]
+lassign [port_spread $ports] mean spread count
+utl::info FLW 972 [format "Routed tree: clk mean %.1f ps, %d port registers up to %.1f ps from it." $mean $count $spread]
+
+# ==================================================================
+# Free-clock leaves
+# ==================================================================
+
+# Inserts count delay buffers in front of a clock pin and returns the pin
+# that now sits where the old one was, so that a chain can grow later.
+proc add_delay_buffers {iterm count} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr ::eco_delay_buffers]
+    set net    [$iterm getNet]
+    set link   [odb::dbNet_create $block eco_clock_delay_$number]
+    set buffer [odb::dbInst_create $block $master eco_clock_delay_buffer_$number]
+    $iterm disconnect
+    $iterm connect $link
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $link
+    $link setSigType CLOCK
+    $buffer setLocation [expr {$x - 1080 * ($index + 1)}] $y
+    $buffer setPlacementStatus PLACED
+    clock_net_changed $net
+    clock_net_changed $link 1
+    set iterm [$buffer findITerm A]
+  }
+  return $iterm
+}
+set ::eco_delay_buffers 0
+
+# The free-clock leaf buffer above a register's clock net, if any. The
+# tree builder may have buffered a leaf further.
+proc free_leaf_above {net} {
+  set driver [driver_of $net]
+  while {$driver ne ""} {
+    if {[string match clk_free_leaf_buffer_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of [$input getNet]]
+  }
+  return ""
+}
+
+# Each free-clock leaf whose port registers' mean lies more than half a
+# buffer before the mean of all clk registers gets delay buffers in
+# front of its leaf buffer. Two rounds, each on fresh arrivals; the
+# second corrects the first's estimate of a buffer's delay (16 ps).
+set step_ps 16.0
+set chain_end {}
+for {set round 1} {$round <= 2} {incr round} {
+  set by_leaf {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {![dict exists $ports [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set leaf [free_leaf_above [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf ne ""} {
+      dict lappend by_leaf [$leaf getName] [expr {1e12 * [dict get $corners slow]}]
+    }
+  }
+  set added 0
+  dict for {leaf values} $by_leaf {
+    set inst [$block findInst $leaf]
+    set early [expr {$mean - [mean_of $values]}]
+    set buffers [expr {int(round($early / $step_ps))}]
+    if {$buffers < 1} {
+      continue
+    }
+    set pin [expr {[dict exists $chain_end [$inst getName]] ? [dict get $chain_end [$inst getName]] : [$inst findITerm A]}]
+    dict set chain_end [$inst getName] [add_delay_buffers $pin $buffers]
+    incr added $buffers
+    utl::info FLW 973 [format "Round %d: %-26s %2d port registers %.1f ps early, %d delay buffers." $round [$inst getName] [llength $values] $early $buffers]
+  }
+  estimate_changed
+  lassign [port_spread $ports] mean spread count
+  utl::info FLW 972 [format "After round %d (%d buffers): clk mean %.1f ps, port registers up to %.1f ps from it." $round $added $mean $spread]
+  if {$added == 0} {
+    break
+  }
+}
+
+# ==================================================================
+# AXI4-Lite chain
+# ==================================================================
+
+# The clock tree step's chain in front of the AXI4-Lite trunk buffer
+# balanced placement estimates. Buffers come out of it from the port
+# side while that brings the offset to the clk registers that meet the
+# AXI4-Lite registers nearer to zero. Each buffer counts with its delay
+# on the routed tree, since a placement estimate of the long net from
+# the port read some 40 ps off in a trial.
+proc axil_offset {crossing} {
+  set values {}
+  dict for {name value} [arrivals clk] {
+    if {[dict exists $crossing $name]} {
+      lappend values $value
+    }
+  }
+  return [expr {[mean_of [dict values [arrivals axil_clk]]] - [mean_of $values]}]
+}
+
+proc pin_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] axil_clk slow]}]
+}
+
+set offset [axil_offset $crossing]
+utl::info FLW 974 [format "AXI4-Lite registers %+.1f ps from the clk registers that meet them." $offset]
+set chain {}
+set driver [driver_of [[[$block findInst axil_clk_trunk_buffer] findITerm A] getNet]]
+while {$driver ne "" && [string match clock_delay_buffer_* [$driver getName]]} {
+  set chain  [linsert $chain 0 [list $driver [expr {[pin_arrival [$driver getName]/Y] - [pin_arrival [$driver getName]/A]}]]]
+  set driver [driver_of [[$driver findITerm A] getNet]]
+}
+foreach entry $chain {
+  lassign $entry buffer delay
+  if {abs($offset - $delay) >= abs($offset)} {
+    break
+  }
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  clock_net_changed $input
+  utl::info FLW 976 [format "Delay buffer %s (%.1f ps) taken out of the AXI4-Lite chain." [$buffer getName] $delay]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set offset [expr {$offset - $delay}]
+}
+utl::info FLW 974 [format "AXI4-Lite registers %+.1f ps from the clk registers that meet them, by the routed delays." $offset]
+
+# Port budgets count from the mean arrival, which has moved.
+read_sdc $::env(NOCTULE_SDC)
+lassign [port_spread $ports] mean spread count
+utl::info FLW 972 [format "Clock ECO done: clk mean %.1f ps, port registers up to %.1f ps from it, %d clock nets changed." \
+  $mean $spread [llength [lsort -unique $::eco_clock_nets]]]
