@@ -70,6 +70,14 @@ proc extract_and_annotate {spef} {
 
 extract_and_annotate $results/6_vt_before.spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read (at_mean_arrival). Read before the
+# extraction, it picked a register far from the mean on the extracted
+# parasitics, and in run F5 this stage read -31.5 ps on a scan input where
+# the ECO, which reads the SDC again, read +7.0 ps. Sign-off reads its SDC
+# after its parasitics, and so does this stage.
+read_sdc $::env(NOCTULE_SDC)
+
 # ==================================================================
 # Candidates
 # ==================================================================
@@ -166,7 +174,9 @@ proc worst_ps {side} {
 # recovery if that is lower.
 set setup_before [worst_ps max]
 set hold_before  [worst_ps min]
-set margin       [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 10.0}]
+# Sign-off read output paths 13 ps worse than the flow in run F4, so the
+# recovery keeps 15 ps.
+set margin       [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 15.0}]
 # An RVT cell drives a slower edge. Run F2 ended with 115 pins over the
 # 320 ps slew limit at SS after the recovery, so a swapped cell goes back
 # when a pin that it drives passes this guard.
