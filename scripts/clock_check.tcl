@@ -34,7 +34,8 @@ if {$routed} {
 # Limits
 # ==================================================================
 
-# Port registers stay within 5% of the period of their mean. The two
+# Port registers stay within 5% of the period of the mean arrival of all
+# the clock's registers, which the port budgets count from. The two
 # clocks meet on the crossing paths of ctrl, where the 30 ps local skew
 # allowance of the timing budget holds.
 set port_share  0.05
@@ -100,11 +101,8 @@ foreach clock {clk axil_clk} {
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set spread 0.0
-    if {[llength $port_values] > 0} {
-      set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
-      foreach value $port_values {
-        set spread [expr {max($spread, abs($value - $port_mean))}]
-      }
+    foreach value $port_values {
+      set spread [expr {max($spread, abs($value - $mean))}]
     }
     dict set mean_of $clock $corner $mean
     puts [format "%-9s %-6s %6d %9.1f %9.1f %9.1f %7.1f %11d %9.1f" $clock $corner $count $low $mean $high [expr {$high - $low}] [llength $port_values] $spread]
