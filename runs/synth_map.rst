@@ -79,3 +79,55 @@ minutes in (signal 9), while sign-off run F3 ran beside it: the two
 needed more than the machine's 47 GB. The run was not repeated in this
 session, and the change is not in the flow: ``flow/synth_canonical.tcl``
 is committed for the next run, and ``flow/config.mk`` does not name it.
+
+4 Runs R6 and R7
+================
+
+Run R6 repeated R5 on the branch commit 20614ec (the same synthesis
+change on the flow of this session) in a build folder of its own, to
+global routing only. It gave R5's figures to the digit (-164.2 ps after
+the tree, -197.4 ps and -3.38 ns after the second route), so the flow
+repeats exactly at eight threads. Its global-route repair left one
+endpoint, the ingest clock gate's enable:
+
+.. code-block:: text
+
+   final |   5 |  223 |  45 | 0 | 11 | +0.0% | -134.990 | -51775.6 | -135.0 | 1 | u_srs_ingest.u_gate.u_icg/ENA
+   final |   0 | 1399 |   0 | +0.6% | 10.006 | 0.000 | u_srs_ingest.fifo_data[2][86]$_DFFE_PP_/D
+
+The placed database shows why. The gate's enable logic (an ``OR5x1``) sat
+at x = 39 um, near the ingest control registers, the reset synchronizer
+``u_ctrl.rst_core_n`` at x = 101 um, and the middle of the gate's 787
+registers at x = 237 um. The clock tree step moves each gate to the middle
+of its registers, so the enable path ran 60 um west and 200 um east, into
+a gate whose clock leads the registers by its subtree.
+
+Run R7 (branch commit 31e5eb1) kept each gate within 100 um of its enable
+driver on the way to its registers' middle (the ingest and update gates
+moved 100 um, the others as before), and gave each SRAM clock pin a
+buffer of its own. The enable path was mended, but the second global
+route moved the ingest gate's subtree about 100 ps later:
+
+.. table:: Runs R6 and R7 against R4, global route
+
+   ==============================  ============  ============  ============
+   Figure                          R4            R6            R7
+   ==============================  ============  ============  ============
+   Setup after the tree            -35.9 ps      -164.2 ps     -20.5 ps
+   GRT repair, setup end           n/a           -135.0 ps     -0.1 ps
+   Hold buffers at global route    n/a           1,399         747
+   After the second route, setup   -50.4 ps      -197.4 ps     -104.3 ps
+   After the second route, hold    -22.7 ps      -20.2 ps      -110.8 ps
+   TNS after the second route      -0.65 ns      -3.38 ns      -7.49 ns
+   ==============================  ============  ============  ============
+
+R7's worst hold paths run from the ungated ingest port registers
+(``in_user``, ``in_data``) into the gated ``fifo_user`` and ``fifo_data``
+registers, and its worst setup paths from ingest into the update engine:
+the gated ingest subtree, which now begins with 100 um of clock wire after
+the gate, arrived late once the whole block was routed again. Neither run
+went on to detailed routing, and the synthesis change stays out of the
+flow. The next attempt keeps the gate at its registers and registers the
+reset term of the enable near the gate, or balances the gated subtrees
+again on routed parasitics in the ECO stage, as is now done for the
+ungated leaves.
