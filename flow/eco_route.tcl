@@ -204,7 +204,9 @@ proc touched_nets {before after} {
 set estimated 0
 foreach name [dict keys [touched_nets $before [snapshot]]] {
   set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $net] == 1} {
+  set db_net [[ord::get_db_block] findNet $name]
+  # Clock nets keep the clock step's parasitics (see eco_clock.tcl).
+  if {[llength $net] == 1 && $db_net ne "NULL" && [$db_net getSigType] ne "CLOCK"} {
     ::est::estimate_parasitic_net $net
     incr estimated
   }

@@ -54,13 +54,13 @@ proc register_of {pin} {
 }
 
 # Registers that capture from an input port or launch to an output port
-# in functional mode. Scan enable is held at 0 as in that mode, and the
-# scan ports are left out.
+# in functional mode, the scan chains' last registers among them, as
+# sign-off counts them. Scan enable is held at 0 as in that mode.
 set_case_analysis 0 [get_ports scan_en]
 
 proc port_registers {} {
-  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_*}]
-  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_*}]
+  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_* scan_in*}]
+  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_* scan_out*}]
   set found {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
