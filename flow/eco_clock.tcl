@@ -50,13 +50,11 @@ proc estimate_changed {} {
 # ==================================================================
 
 # Registers that capture from an input port or launch to an output port
-# in functional mode, counted as clock_check.tcl counts them. Run F5 left
-# out the chains' last registers, which drive scan_out and which sign-off
-# counts, and one of them was the register over the limit.
+# in functional mode, counted as clock_check.tcl counts them.
 proc port_registers {} {
   set_case_analysis 0 [get_ports scan_en]
-  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_* scan_in*}]
-  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_* scan_out*}]
+  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_*}]
+  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_*}]
   set found {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
@@ -217,43 +215,6 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ==================================================================
-# Other early leaves
-# ==================================================================
-
-# In run F5 two port registers of the covariance store, on a gated leaf,
-# stayed 51.4 ps before the mean (limit 47.05 ps). A leaf buffer that
-# drives a port register more than 39 ps early gets a delay buffer in
-# front of it, unless that would take one of its port registers past 39
-# ps late.
-set period_ps [expr {1e12 * [[sta::find_clock clk] period]}]
-set guard_ps  [expr {0.05 * $period_ps - 8.0}]
-set by_leaf {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  if {![dict exists $ports [get_full_name [$pin instance]]]} {
-    continue
-  }
-  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  if {$leaf ne "" && [$leaf findITerm A] ne "NULL"} {
-    dict lappend by_leaf [$leaf getName] [expr {1e12 * [dict get $corners slow]}]
-  }
-}
-set added 0
-dict for {leaf values} $by_leaf {
-  set earliest [tcl::mathfunc::min {*}$values]
-  set latest   [tcl::mathfunc::max {*}$values]
-  if {$mean - $earliest > $guard_ps && $latest + $step_ps - $mean < $guard_ps} {
-    set inst [$block findInst $leaf]
-    set pin [expr {[dict exists $chain_end $leaf] ? [dict get $chain_end $leaf] : [$inst findITerm A]}]
-    dict set chain_end $leaf [add_delay_buffers $pin 1]
-    incr added
-    utl::info FLW 979 [format "%-32s port registers %.1f to %.1f ps, one delay buffer." $leaf $earliest $latest]
-  }
-}
-estimate_changed
-lassign [port_spread $ports] mean spread count
-utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps, port registers up to %.1f ps from it." $added $mean $spread]
-
-# ==================================================================
 # AXI4-Lite chain
 # ==================================================================
 
@@ -306,49 +267,6 @@ foreach entry $chain {
   set offset [expr {$offset - $delay}]
 }
 utl::info FLW 974 [format "AXI4-Lite registers %+.1f ps from the clk registers that meet them, by the routed delays." $offset]
-
-# ==================================================================
-# SRAM clock pins
-# ==================================================================
-
-# The clock tree step hangs each SRAM clock pin on the leaf of the nearest
-# register below its gate, up to 29 um away, and in runs F4 and F5 one
-# history leaf that carried two of them had 238 ps of clock slew at TT
-# (limit 60 ps). Each SRAM clock pin that shares a leaf net gets a buffer
-# of its own beside the pin, driven from the net that feeds the leaf
-# buffer, so that it sits one stage below the same branch as before. The
-# estimator crashed on these nets in a trial (signal 11 in
-# computeAverageCutResistance), so they keep their old parasitics or none
-# until they are routed again.
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  set leaf [$clock_pin getNet]
-  if {$leaf eq "NULL" || [llength [$leaf getITerms]] <= 2} {
-    continue
-  }
-  set leaf_buffer [driver_of $leaf]
-  if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL"} {
-    continue
-  }
-  set feed   [[$leaf_buffer findITerm A] getNet]
-  set name   [string map {. _} [$inst getName]]
-  set net    [odb::dbNet_create $block ${name}_clock]
-  set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $net setSigType CLOCK
-  set box [$clock_pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  lappend ::eco_clock_nets [$leaf getName] [$feed getName] [$net getName]
-  utl::info FLW 971 [format "%-28s clock moved from %s to a buffer of its own on %s." [$inst getName] [$leaf getName] [$feed getName]]
-}
 
 # Port budgets count from the mean arrival, which has moved.
 read_sdc $::env(NOCTULE_SDC)

@@ -204,9 +204,7 @@ proc touched_nets {before after} {
 set estimated 0
 foreach name [dict keys [touched_nets $before [snapshot]]] {
   set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
-  set db_net [[ord::get_db_block] findNet $name]
-  # Clock nets keep the clock step's parasitics (see eco_clock.tcl).
-  if {[llength $net] == 1 && $db_net ne "NULL" && [$db_net getSigType] ne "CLOCK"} {
+  if {[llength $net] == 1} {
     ::est::estimate_parasitic_net $net
     incr estimated
   }
