@@ -36,6 +36,10 @@ propagated clocks from the tree on.
    F3      12e97a7    1       full sign-off       -493.3    -21.8      -2.5      0         0      81,685 (10,642)     ``route_fourth.rst``
    F4      1a42af5    1       full sign-off       -12.9     -0.023     -0.6      0         0      81,685 (10,642)     ``route_fourth.rst``
    R5      92e36b6    1       global route        -197.4    -3.38      -20.2     0         n/a    79,991              ``synth_map.rst``
+   R6      20614ec    1       global route        -197.4    -3.38      -20.2     0         n/a    79,991              ``synth_map.rst``
+   R7      31e5eb1    1       global route        -104.3    -7.49      -110.8    0         n/a    n/a                 ``synth_map.rst``
+   F5      1891cfe    1       full sign-off       +7.1      0          +4.3      0         0      82,030 (10,668)     ``route_fifth.rst``
+   F6      679ed79    1       Vt recovery         +7.2      n/a        -1.0      0         n/a    81,831              ``route_fifth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -45,7 +49,10 @@ extraction of the ECO's result. F4's WNS is sign-off's output setup
 (register setup passes) and its hold is at FF; the flow's own extraction
 read +0.5 ps and +2.8 ps. R5 (branch commit with the synthesis change of
 ``synth_map.rst``) gives global-route figures; its detailed route was
-ended by the out-of-memory killer. R1's figures are those of its bounded repair with global-route
+ended by the out-of-memory killer. R6 and R7 (branch commits) stopped at
+global routing by choice. F5 and F6 rerun the ECO stage and everything
+after it on R4's routed block. F5's figures are sign-off's; F6 stopped
+in its recovery, and its figures are the recovery's extraction. R1's figures are those of its bounded repair with global-route
 parasitics; its last incremental route overflowed (GRT-0116), and the stage
 wrote no database. S2 gives synthesized cells with the size check's logic
 cells in brackets. R2's figures are extracted before the Vt recovery, F1's

@@ -7,9 +7,9 @@ noctule_wcp,core_area_um2,32650.7
 noctule_wcp,die_area_um2,33751.4
 noctule_wcp,excepted_endpoints,0
 noctule_wcp,exceptions,2
-noctule_wcp,hold_slack_ns,-0.000634
+noctule_wcp,hold_slack_ns,0.004316
 noctule_wcp,period_ns,0.941
-noctule_wcp,setup_slack_ns,-0.0129
+noctule_wcp,setup_slack_ns,0.007136
 noctule_wcp,synth_cells,74546
 noctule_wcp,timed_endpoints,37566
 noctule_wcp,wire_length_um,530027

@@ -10,28 +10,31 @@ one SRS period ahead. It is one flat block, `noctule_wcp`, on ASAP7 at
 
 ![Placed block](runs/layout.png)
 
-The routed, ECO-repaired and recovered block of run F4 (commit 1a42af5),
+The routed, ECO-repaired and recovered block of run F5 (commit 1891cfe),
 443.0 x 73.7 um: SRAM macros in black, flip-flops coloured by unit
 (predictor red, history magenta, ingest orange, update green, solver
 blue), other cells grey.
 
-The block is **not signed off**. The latest full sign-off run, F4, judged
-the block that `make signoff` built in a clean clone (runs R4 and F4,
-`runs/route_fourth.rst`): SIGNOFF FAIL with 19 checks passed. Closed: the
+The block is **not signed off**. The latest full sign-off run, F5, judged
+R4's routed block (from `make signoff` in a clean clone of 8bdaf4d) after
+the ECO stage, Vt recovery and final stage of commit 1891cfe
+(`runs/route_fifth.rst`): SIGNOFF FAIL with 21 checks passed. Closed: the
 specification, the bit-exact model, the RTL (frozen at commit 65b594c,
 `runs/rtl_freeze.rst`), the bench with coverage and mutants (also in CI),
 the size check, floorplan, grid, placement, routing, DRC on the drawn
-windows (the via-stack fix removed M6.W.2 and V7.M7.EN.1), LVS,
-equivalence, the gate-level bench, crossings, register setup at SS, the
-scan shift simulation, the Vt shares and signal slew at SS. Open, each in
-`signoff/pending` with its figure: output setup -12.9 ps on three scan
-outputs and hold -0.6 ps on one endpoint at FF; port-register skew
-(52.7 ps against 47.05) and clock-pin slew on one history leaf; signal
-slew on 17 pins at TT and 32 at FF; the proof against the RTL (register
-arrays renamed by synthesis; a fix is tried in run R5, not yet in the
-flow); power and drop, stopped by a locked macro entry; the placed cell
-count; the two-lane prediction goal. The own clock check also fails
-(55.3 ps port spread, 38.2 ps AXI4-Lite offset).
+windows, LVS, equivalence, the gate-level bench, crossings, setup and
+hold at every mode and corner (+7.1 ps and +4.3 ps at worst), signal slew
+at every corner, the AXI4-Lite clock offset, the scan shift simulation and
+the Vt shares. Open, each in `signoff/pending` with its figure: port
+register skew (51.4 ps against 47.05, two registers, the worst a
+scan-chain end) and clock-pin slew on one history leaf that carries two
+SRAM clock pins (238.6 ps at TT); the proof against the RTL (register
+arrays renamed by synthesis; the fix of run R5 moves the ingest clock
+gate's enable path out of reach, runs R6 and R7); power and drop, stopped
+by a locked macro entry; the placed cell count; the two-lane prediction
+goal. The own clock check fails on the same port skew. Run F6, which
+moved the SRAM clock pins in the ECO, missed hold by 1.0 ps in its
+recovery and was not kept.
 
 ## Targets and results
 
@@ -40,23 +43,23 @@ on the typical-only SRAM views or on cell estimates are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | registers pass; -12.9 ps on output scan_out[7] (3 of 181 outputs); +0.5 ps on the flow's extraction | F4, 1a42af5 |
-| Hold at SS and FF | slack >= 0 | -0.6 ps at FF (1 endpoint); +2.8 ps on the flow's extraction | F4, 1a42af5 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +7.1 ps (registers), +32.5 ps (outputs) | F5, 1891cfe |
+| Hold at SS, TT and FF | slack >= 0 | +4.3 ps at FF, +20.6 ps at TT, +37.6 ps at SS | F5, 1891cfe |
 | Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, 18caa22 |
 | Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, 18caa22 |
 | Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, 18caa22 |
-| Placed cells | about 48,000 | 81,685 after routing, ECO and recovery (open) | F4, 1a42af5 |
+| Placed cells | about 48,000 | 82,030 after routing, ECO and recovery (open) | F5, 1891cfe |
 | Synthesized logic cells (size check) | <= 96,000 | 70,150 | S2, 4d38dc0 |
-| SLVT share | <= 32% of cells | 7.8% after recovery | F4, 1a42af5 |
-| RVT share after recovery | >= 35% of cells | 79.1% (8,225 cells returned, no slew pin over at SS) | F4, 1a42af5 |
-| Port register skew | within 5% of the period of the mean | 52.7 ps of 47.05 ps in sign-off (open); 55.3 ps in the own clock check | F4, 1a42af5 |
-| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F4; ir_floorplan, 7bc6c64 |
+| SLVT share | <= 32% of cells | 7.9% after recovery | F5, 1891cfe |
+| RVT share after recovery | >= 35% of cells | 78.9% (8,165 cells returned, no slew pin over at SS) | F5, 1891cfe |
+| Port register skew | within 5% of the period of the mean | 51.4 ps of 47.05 ps in sign-off and in the own clock check (open) | F5, 1891cfe |
+| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F5; ir_floorplan, 7bc6c64 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F4, 1a42af5 |
+| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F5, 1891cfe |
 | Coverage | 90% lines and branches | 99.66%, 99.27% | RTL freeze, 18caa22 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | RTL freeze, 18caa22 |
-| Equivalence, gate-level bench | pass | pass | F4, 1a42af5 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed (`runs/route_fourth.rst`) | F4, 1a42af5 |
+| Equivalence, gate-level bench | pass | pass | F5, 1891cfe |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (`runs/route_fifth.rst`) | F5, 1891cfe |
 
 ## Layout of the repository
 
@@ -90,8 +93,9 @@ It checks the model, regenerates the bench vectors and compares them with the
 committed ones, lints the RTL, runs the four-state check, runs `signoff run
 signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
-and holds the placed design to the floorplan, scan and Vt targets. It took 9 minutes 28 seconds, with an empty HOME, in a clean clone of commit
-deeeeb1 on this machine.
+and holds the placed design to the floorplan, scan and Vt targets. It took
+11 minutes 7 seconds, with an empty HOME, in a clean clone of commit
+679ed79 on this machine.
 
 Stage targets are `make synth`, `floorplan`, `ir_floorplan`, `place`, `cts`,
 `route`, `eco`, `vt_recover` and `final`. `make own_checks` runs the
@@ -116,3 +120,11 @@ rebuilt (`scripts/sweep_hooks.sh`). The hand-off target ran on the final
 database of F4 (one session per corner). Detailed routing needs about
 28 GB, so two routes or a route beside a sign-off run do not fit in
 47 GB.
+
+Runs F5 and F6 were not made from a clean clone: they reran the ECO stage
+and every later stage in a build folder that held R4's routed block, whose
+inputs are unchanged since 8bdaf4d. The ECO stage now sets the free-clock
+and AXI4-Lite arrivals on the extracted parasitics before it repairs
+(`flow/eco_clock.tcl`), splits nets whose slew is the wire's, and keeps
+15 ps of setup and 12 ps of hold; the Vt recovery reads the SDC after its
+extraction, as sign-off does.
