@@ -50,11 +50,13 @@ proc estimate_changed {} {
 # ==================================================================
 
 # Registers that capture from an input port or launch to an output port
-# in functional mode, counted as clock_check.tcl counts them.
+# in functional mode, counted as clock_check.tcl counts them. Run F5 left
+# out the chains' last registers, which drive scan_out and which sign-off
+# counts, and one of them was the register over the limit.
 proc port_registers {} {
   set_case_analysis 0 [get_ports scan_en]
-  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_*}]
-  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_*}]
+  set inputs  [get_ports -filter "direction == input" {s_axil_* axil_rst_n rst_n srs_* req_* pred_* scan_in*}]
+  set outputs [get_ports -filter "direction == output" {s_axil_* srs_* req_* pred_* scan_out*}]
   set found {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
@@ -213,6 +215,44 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+
+# ==================================================================
+# Other early leaves
+# ==================================================================
+
+# In run F5 two port registers of the covariance store, on a gated leaf,
+# stayed 51.4 ps before the mean (limit 47.05 ps). A leaf buffer that
+# drives a port register more than 39 ps early gets a delay buffer in
+# front of it, unless that would take one of its port registers past 39
+# ps late. The arrivals reported after it read low: the feed net keeps no
+# extracted node for the moved pin (run F6).
+set period_ps [expr {1e12 * [[sta::find_clock clk] period]}]
+set guard_ps  [expr {0.05 * $period_ps - 8.0}]
+set by_leaf {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  if {![dict exists $ports [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$leaf ne "" && [$leaf findITerm A] ne "NULL"} {
+    dict lappend by_leaf [$leaf getName] [expr {1e12 * [dict get $corners slow]}]
+  }
+}
+set added 0
+dict for {leaf values} $by_leaf {
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest   [tcl::mathfunc::max {*}$values]
+  if {$mean - $earliest > $guard_ps && $latest + $step_ps - $mean < $guard_ps} {
+    set inst [$block findInst $leaf]
+    set pin [expr {[dict exists $chain_end $leaf] ? [dict get $chain_end $leaf] : [$inst findITerm A]}]
+    dict set chain_end $leaf [add_delay_buffers $pin 1]
+    incr added
+    utl::info FLW 979 [format "%-32s port registers %.1f to %.1f ps, one delay buffer." $leaf $earliest $latest]
+  }
+}
+estimate_changed
+lassign [port_spread $ports] mean spread count
+utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps, port registers up to %.1f ps from it." $added $mean $spread]
 
 # ==================================================================
 # AXI4-Lite chain
