@@ -40,6 +40,7 @@ propagated clocks from the tree on.
    R7      31e5eb1    1       global route        -104.3    -7.49      -110.8    0         n/a    n/a                 ``synth_map.rst``
    F5      1891cfe    1       full sign-off       +7.1      0          +4.3      0         0      82,030 (10,668)     ``route_fifth.rst``
    F6      679ed79    1       Vt recovery         +7.2      n/a        -1.0      0         n/a    81,831              ``route_fifth.rst``
+   F7      f0dba29    1       full sign-off       +6.9      0          +6.9      0         0      82,035 (10,669)     ``route_fifth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -50,8 +51,8 @@ extraction of the ECO's result. F4's WNS is sign-off's output setup
 read +0.5 ps and +2.8 ps. R5 (branch commit with the synthesis change of
 ``synth_map.rst``) gives global-route figures; its detailed route was
 ended by the out-of-memory killer. R6 and R7 (branch commits) stopped at
-global routing by choice. F5 and F6 rerun the ECO stage and everything
-after it on R4's routed block. F5's figures are sign-off's; F6 stopped
+global routing by choice. F5, F6 and F7 rerun the ECO stage and everything
+after it on R4's routed block. F5's and F7's figures are sign-off's; F6 stopped
 in its recovery, and its figures are the recovery's extraction. R1's figures are those of its bounded repair with global-route
 parasitics; its last incremental route overflowed (GRT-0116), and the stage
 wrote no database. S2 gives synthesized cells with the size check's logic

@@ -1,13 +1,12 @@
-=====================================================================
-Runs F5 and F6: clock arrivals set on the routed tree in the ECO stage
-=====================================================================
+=========================================================================
+Runs F5, F6 and F7: clock arrivals set on the routed tree in the ECO stage
+=========================================================================
 
-Both runs start from the routed block of run R4 (commit 8bdaf4d to
+The runs start from the routed block of run R4 (commit 8bdaf4d to
 ``5_3_fillcell.odb``; the inputs of every stage up to routing are unchanged
 since), and rerun the ECO stage, the Vt recovery, the final stage, the
 sign-off command and the own checks at the flow's 8 threads. F5 ran the
-scripts of commit 1891cfe, F6 those of the commit that this record lands
-with.
+scripts of commit 1891cfe, F6 those of 679ed79 and F7 those of f0dba29.
 
 1 Causes in run F4
 ==================
@@ -138,32 +137,62 @@ timed those leaves without their routed parasitics. The arrivals that the
 clock step printed after its own changes were unreliable for the same
 reason (the covariance store's early registers read 3.8 ps earlier after
 their leaf got a delay buffer). The ECO stage was returned to F5's form
-(commit ed9c3e2). The next attempt estimates the changed leaves once
-their SRAM pins are off, or moves the SRAM pins in the clock tree step,
-as branch ``synth6`` does.
+(commit ed9c3e2). The SRAM part is left for a run that estimates the
+changed leaves once their SRAM pins are off, or that moves the SRAM pins
+in the clock tree step, as branch ``synth6`` does.
 
-6 Figures
+6 Run F7
+========
+
+F7 (commit f0dba29) is F5 with the two clock-step changes of F6 that do
+not touch the SRAMs: the scan outputs among the port registers, and one
+delay buffer in front of the covariance store's early leaf.
+
+.. code-block:: text
+
+   [INFO FLW-0979] clkbuf_leaf_0_u_cov_store.cov0.clk port registers 611.0 to 611.0 ps, one delay buffer.
+   [INFO FLW-0985] ECO kept: setup 6.7 ps (from -26.6), hold 5.6 ps (from -14.2).
+   [INFO FLW-0969] After recovery: setup 6.9 ps (before 6.7), hold 6.0 ps (before 5.6), 0 pins over the slew limit.
+
+Sign-off gave SIGNOFF OPEN with 24 checks passed and none failed:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk pass 0.034858 ns (at most 0.04705), u_solver.root_file[8][7]$_DFFE_PP_/CLK at 0.6232, mean 0.6581; 0 of 293 port registers over
+   setup/func/SS         pass 0.006893 ns, u_cov_update.wb_step[1]$_SDFFE_PP0P_/QN to u_cov_store.u_gate.u_icg/ENA
+   hold/func/FF          pass 0.006912 ns, u_solver.fac.wdata_q[32]$_DFF_P_/QN to u_solver.fac.u_ram/wd_in[32]
+   slew/func/TT          fail 238.61 ps (at most 60), u_history.hist0.wdata_q[113]$_DFF_P_/CLK; 11 of 8846 pins over
+
+Open are ``clocks`` (the history leaf's clock slew only), ``rtl``,
+``power`` and ``ir`` (the locked macro entry) and ``goals``; ``record``
+passed against F5's renewed figures. Every own check passed on F7: the
+four-state simulation, floorplan, scan shift through all eight chains, the
+clock check (34.9 ps of port spread, +2.8 ps AXI4-Lite offset at SS) and
+the Vt shares (RVT 79.0%, SLVT 7.9%). The hand-off target was not run on
+F7.
+
+7 Figures
 =========
 
-.. table:: Runs F4, F5 and F6 (sign-off figures; F6 from the flow's extraction)
+.. table:: Runs F4 to F7 (sign-off figures; F6 from the flow's extraction)
 
-   ================================  ============  ============  ============
-   Figure                            F4            F5            F6
-   ================================  ============  ============  ============
-   Register setup at SS              pass          +7.1 ps       +7.2 ps
-   Output setup at SS                -12.9 ps      +32.5 ps      n/a
-   Hold at FF                        -0.6 ps       +4.3 ps       -1.0 ps
-   Port skew at SS, clk              52.7 ps       51.4 ps       n/a
-   Registers over the window         74 of 293     2 of 293      n/a
-   AXI4-Lite offset (own check)      +38.2 ps      +2.8 ps       n/a
-   Clock-pin slew at TT              238.3 ps      238.6 ps      n/a
-   Signal slew pins over, TT and FF  17, 32        0, 0          n/a
-   Worst signal slew at FF           345.3 ps      316.9 ps      n/a
-   RVT share                         79.1%         78.9%         78.9%
-   SLVT share                        7.8%          7.9%          7.9%
-   Placed cells (sign-off)           81,727        82,030        n/a
-   Checks passed                     19            21            n/a
-   ================================  ============  ============  ============
+   ================================  ==========  ==========  ==========  ==========
+   Figure                            F4          F5          F6          F7
+   ================================  ==========  ==========  ==========  ==========
+   Register setup at SS              pass        +7.1 ps     +7.2 ps     +6.9 ps
+   Output setup at SS                -12.9 ps    +32.5 ps    n/a         +32.4 ps
+   Hold at FF                        -0.6 ps     +4.3 ps     -1.0 ps     +6.9 ps
+   Port skew at SS, clk              52.7 ps     51.4 ps     n/a         34.9 ps
+   Registers over the window         74 of 293   2 of 293    n/a         0 of 293
+   AXI4-Lite offset (own check)      +38.2 ps    +2.8 ps     n/a         +2.8 ps
+   Clock-pin slew at TT              238.3 ps    238.6 ps    n/a         238.6 ps
+   Signal slew pins over, TT and FF  17, 32      0, 0        n/a         0, 0
+   Worst signal slew at FF           345.3 ps    316.9 ps    n/a         297.7 ps
+   RVT share                         79.1%       78.9%       78.9%       79.0%
+   SLVT share                        7.8%        7.9%        7.9%        7.9%
+   Placed cells (sign-off)           81,727      82,030      n/a         82,035
+   Checks passed                     19          21          n/a         24
+   ================================  ==========  ==========  ==========  ==========
 
 F5's sign-off ended SIGNOFF FAIL. Its failures were ``slack`` and
 ``electrical``, only for their pending rows, which are now removed, and

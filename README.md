@@ -10,31 +10,30 @@ one SRS period ahead. It is one flat block, `noctule_wcp`, on ASAP7 at
 
 ![Placed block](runs/layout.png)
 
-The routed, ECO-repaired and recovered block of run F5 (commit 1891cfe),
+The routed, ECO-repaired and recovered block of run F7 (commit f0dba29),
 443.0 x 73.7 um: SRAM macros in black, flip-flops coloured by unit
 (predictor red, history magenta, ingest orange, update green, solver
 blue), other cells grey.
 
-The block is **not signed off**. The latest full sign-off run, F5, judged
+The block is **not signed off**. The latest full sign-off run, F7, judged
 R4's routed block (from `make signoff` in a clean clone of 8bdaf4d) after
-the ECO stage, Vt recovery and final stage of commit 1891cfe
-(`runs/route_fifth.rst`): SIGNOFF FAIL with 21 checks passed. Closed: the
-specification, the bit-exact model, the RTL (frozen at commit 65b594c,
-`runs/rtl_freeze.rst`), the bench with coverage and mutants (also in CI),
-the size check, floorplan, grid, placement, routing, DRC on the drawn
-windows, LVS, equivalence, the gate-level bench, crossings, setup and
-hold at every mode and corner (+7.1 ps and +4.3 ps at worst), signal slew
-at every corner, the AXI4-Lite clock offset, the scan shift simulation and
-the Vt shares. Open, each in `signoff/pending` with its figure: port
-register skew (51.4 ps against 47.05, two registers, the worst a
-scan-chain end) and clock-pin slew on one history leaf that carries two
-SRAM clock pins (238.6 ps at TT); the proof against the RTL (register
+the ECO stage, Vt recovery and final stage of commit f0dba29
+(`runs/route_fifth.rst`): SIGNOFF OPEN with 24 checks passed and none
+failed. Closed: the specification, the bit-exact model, the RTL (frozen
+at commit 65b594c, `runs/rtl_freeze.rst`), the bench with coverage and
+mutants (also in CI), the size check, floorplan, grid, placement, routing,
+DRC on the drawn windows, LVS, equivalence, the gate-level bench,
+crossings, setup and hold at every mode and corner (+6.9 ps each at
+worst), signal slew at every corner, port register skew (34.9 ps of
+47.05), the AXI4-Lite clock offset, the scan shift simulation, the own
+clock check and the Vt shares. Open, each in `signoff/pending` with its
+figure: clock-pin slew on one history leaf that carries two SRAM clock
+pins (238.6 ps at TT against 60); the proof against the RTL (register
 arrays renamed by synthesis; the fix of run R5 moves the ingest clock
 gate's enable path out of reach, runs R6 and R7); power and drop, stopped
 by a locked macro entry; the placed cell count; the two-lane prediction
-goal. The own clock check fails on the same port skew. Run F6, which
-moved the SRAM clock pins in the ECO, missed hold by 1.0 ps in its
-recovery and was not kept.
+goal. Run F6, which moved the SRAM clock pins in the ECO, missed hold by
+1.0 ps in its recovery and was not kept.
 
 ## Targets and results
 
@@ -43,23 +42,23 @@ on the typical-only SRAM views or on cell estimates are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +7.1 ps (registers), +32.5 ps (outputs) | F5, 1891cfe |
-| Hold at SS, TT and FF | slack >= 0 | +4.3 ps at FF, +20.6 ps at TT, +37.6 ps at SS | F5, 1891cfe |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +6.9 ps (registers), +32.4 ps (outputs) | F7, f0dba29 |
+| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF, +20.6 ps at TT, +37.6 ps at SS | F7, f0dba29 |
 | Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, 18caa22 |
 | Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, 18caa22 |
 | Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, 18caa22 |
-| Placed cells | about 48,000 | 82,030 after routing, ECO and recovery (open) | F5, 1891cfe |
+| Placed cells | about 48,000 | 82,035 after routing, ECO and recovery (open) | F7, f0dba29 |
 | Synthesized logic cells (size check) | <= 96,000 | 70,150 | S2, 4d38dc0 |
-| SLVT share | <= 32% of cells | 7.9% after recovery | F5, 1891cfe |
-| RVT share after recovery | >= 35% of cells | 78.9% (8,165 cells returned, no slew pin over at SS) | F5, 1891cfe |
-| Port register skew | within 5% of the period of the mean | 51.4 ps of 47.05 ps in sign-off and in the own clock check (open) | F5, 1891cfe |
-| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F5; ir_floorplan, 7bc6c64 |
+| SLVT share | <= 32% of cells | 7.9% after recovery | F7, f0dba29 |
+| RVT share after recovery | >= 35% of cells | 79.0% (8,172 cells returned, no slew pin over at SS) | F7, f0dba29 |
+| Port register skew | within 5% of the period of the mean | 34.9 ps of 47.05 ps in sign-off and in the own clock check | F7, f0dba29 |
+| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F7; ir_floorplan, 7bc6c64 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F5, 1891cfe |
+| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F7, f0dba29 |
 | Coverage | 90% lines and branches | 99.66%, 99.27% | RTL freeze, 18caa22 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | RTL freeze, 18caa22 |
-| Equivalence, gate-level bench | pass | pass | F5, 1891cfe |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed (`runs/route_fifth.rst`) | F5, 1891cfe |
+| Equivalence, gate-level bench | pass | pass | F7, f0dba29 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed, none failed (`runs/route_fifth.rst`) | F7, f0dba29 |
 
 ## Layout of the repository
 
@@ -121,7 +120,7 @@ database of F4 (one session per corner). Detailed routing needs about
 28 GB, so two routes or a route beside a sign-off run do not fit in
 47 GB.
 
-Runs F5 and F6 were not made from a clean clone: they reran the ECO stage
+Runs F5, F6 and F7 were not made from a clean clone: they reran the ECO stage
 and every later stage in a build folder that held R4's routed block, whose
 inputs are unchanged since 8bdaf4d. The ECO stage now sets the free-clock
 and AXI4-Lite arrivals on the extracted parasitics before it repairs
