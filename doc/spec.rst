@@ -1158,8 +1158,12 @@ registers 34 ps after the ``clk`` registers that meet them. The ECO stage
 therefore takes the arrivals again on the extracted parasitics before it
 repairs timing. Each ungated leaf whose port registers are on average more
 than half a buffer early gets ``BUFx4f`` delay buffers in front of its leaf
-buffer, in two rounds, and buffers come out of the ``axil_clk`` chain while
-that brings the offset nearer to zero, each counted with its routed delay.
+buffer, in two rounds. Any other leaf buffer that drives a port register
+more than 39 ps early gets one delay buffer, unless that would take
+another of its port registers more than 39 ps late. The scan-chain ends
+count as port registers, since they launch to ``scan_out``. Buffers come
+out of the ``axil_clk`` chain while that brings the offset nearer to zero,
+each counted with its routed delay.
 
 11 Targets
 ==========
