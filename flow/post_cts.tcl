@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ==================================================================
 
-# Each SRAM clock pin joins the leaf net of the nearest register that
-# hangs below the same clock gate output, so its arrival matches the
-# registers around it.
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
+# the net that feeds the leaf buffer of the nearest register below the same
+# clock gate, so that it sits one stage below the same branch as those
+# registers. In run F4 the history SRAMs' pins hung on register leaves up
+# to 29 um away, and one such leaf, 70 um long, had 238 ps of clock slew
+# at TT against a limit of 60 ps.
 proc gate_output {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} {
@@ -25,10 +28,13 @@ proc gate_output {net} {
   return $net
 }
 
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {name net_name} $::sram_clock_nets {
   set macro [$block findInst $name]
   set root  [$block findNet $net_name]
   set pin   [[$macro findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best  ""
   set best_distance 1e30
   foreach inst [$block getInsts] {
@@ -40,7 +46,7 @@ dict for {name net_name} $::sram_clock_nets {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs((([$box xMin] + [$box xMax]) / 2.0) - (([$pin xMin] + [$pin xMax]) / 2.0)) + abs((([$box yMin] + [$box yMax]) / 2.0) - (([$pin yMin] + [$pin yMax]) / 2.0))}]
+    set distance [expr {abs((([$box xMin] + [$box xMax]) / 2.0) - $pin_x) + abs((([$box yMin] + [$box yMax]) / 2.0) - $pin_y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -49,10 +55,25 @@ dict for {name net_name} $::sram_clock_nets {
   if {$best eq ""} {
     utl::error FLW 952 "No register below $net_name for $name."
   }
-  [$macro findITerm clk] connect $best
-  utl::info FLW 953 [format "%-28s on %s, %.1f um away" $name [$best getName] \
+  set feed $best
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getInst] findITerm A] ne "NULL"} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set base   [string map {. _} $name]
+  set net    [odb::dbNet_create $block ${base}_clock]
+  set buffer [odb::dbInst_create $block $sram_buffer ${base}_clock_buffer]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 [format "%-28s on a buffer of its own from %s (nearest register %.1f um away)" $name [$feed getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+detailed_placement
 
 # ==================================================================
 # Constraints on the built tree
