@@ -81,9 +81,11 @@ detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which only
 # exists now.
+# The SDC picks the register nearest the mean arrival as the reference of
+# the port budgets when it is read, so the wires are estimated first.
 set ::clock_tree_built 1
-read_sdc $::env(NOCTULE_SDC)
 estimate_parasitics -placement
+read_sdc $::env(NOCTULE_SDC)
 
 # ==================================================================
 # Delay chains
