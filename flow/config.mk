@@ -57,6 +57,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Multipliers are Booth encoded.
 export SYNTH_ARGS      = -noabc -booth
 
+# Register arrays become flip-flops word by word before the memory passes,
+# so that every flip-flop keeps the name of its RTL register.
+export SYNTH_CANONICALIZE_TCL = $(NOCTULE_FLOW)/synth_canonical.tcl
+
 # ==================================================================
 # Floorplan
 # ==================================================================

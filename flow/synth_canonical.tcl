@@ -2,9 +2,7 @@
 # synth_canonical.tcl  Register arrays to flip-flops, word by word
 # ------------------------------------------------------------------
 
-# For SYNTH_CANONICALIZE_TCL, which the flow's synthesis sources after the
-# design is read. flow/config.mk does not name it yet: run R5 took it to
-# detailed routing only (runs/synth_map.rst). Unpacked
+# Sourced by the flow's synthesis after the design is read. Unpacked
 # register arrays (cache, jb_dest, depth and the like) become Yosys
 # memories, and the memory passes of synthesis merged or widened their
 # words, so that cache[2][34] of the RTL became a bit of cache[0], a

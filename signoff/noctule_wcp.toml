@@ -58,6 +58,10 @@ reason = "scan flip-flops are swapped in and stitched into eight chains after sy
 # Structure
 # ----------------------------------------------------------------------------
 
+[[retimed]]
+registers = ["u_solver.u_rsqrt.seed_q[16]"]
+reason = "every entry of the seed table has bit 16 set (65,794 to 130,060), so synthesis ties the bit to 1; the register has no reset and differs from the RTL only before its first load"
+
 [[allow]]
 what   = "constant_output"
 names  = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[23]", "s_axil_rdata[31]"]
