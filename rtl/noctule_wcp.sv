@@ -54,6 +54,7 @@ module noctule_wcp (
 );
 
   logic         core_rst;
+  logic         gate_open;
   logic         core_rst_early;
 
   // Ingest to history and control
@@ -153,6 +154,7 @@ module noctule_wcp (
     .axil_rst_n       (axil_rst_n),
     .scan_en          (scan_en),
     .core_rst         (core_rst),
+    .gate_open        (gate_open),
     .core_rst_early   (core_rst_early),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
@@ -205,6 +207,7 @@ module noctule_wcp (
   wcp_srs_ingest u_srs_ingest (
     .clk            (clk),
     .core_rst       (core_rst),
+    .gate_open      (gate_open),
     .core_rst_early (core_rst_early),
     .scan_en      (scan_en),
     .srs_tvalid   (srs_tvalid),
@@ -234,6 +237,7 @@ module noctule_wcp (
   wcp_history u_history (
     .clk         (clk),
     .core_rst    (core_rst),
+    .gate_open   (gate_open),
     .scan_en     (scan_en),
     .ing_we      (ing_we),
     .ing_user    (ing_user),
@@ -265,6 +269,7 @@ module noctule_wcp (
   wcp_cov_update u_cov_update (
     .clk             (clk),
     .core_rst        (core_rst),
+    .gate_open       (gate_open),
     .scan_en         (scan_en),
     .start           (upd_start),
     .start_user      (upd_user),
@@ -299,6 +304,7 @@ module noctule_wcp (
   wcp_cov_store u_cov_store (
     .clk          (clk),
     .core_rst     (core_rst),
+    .gate_open    (gate_open),
     .scan_en      (scan_en),
     .sel_solver   (cs_sel_solver),
     .upd_ce       (upd_cs_ce),
@@ -318,6 +324,7 @@ module noctule_wcp (
   wcp_solver u_solver (
     .clk              (clk),
     .core_rst         (core_rst),
+    .gate_open        (gate_open),
     .scan_en          (scan_en),
     .start            (sol_start),
     .start_user       (sol_user),
@@ -344,6 +351,7 @@ module noctule_wcp (
   wcp_weight_store u_weight_store (
     .clk           (clk),
     .core_rst      (core_rst),
+    .gate_open     (gate_open),
     .scan_en       (scan_en),
     .pr_re         (wr_re),
     .pr_user       (wr_user),
@@ -371,6 +379,7 @@ module noctule_wcp (
   wcp_predictor u_predictor (
     .clk            (clk),
     .core_rst       (core_rst),
+    .gate_open      (gate_open),
     .core_rst_early (core_rst_early),
     .scan_en       (scan_en),
     .req_valid     (req_valid),

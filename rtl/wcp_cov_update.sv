@@ -4,6 +4,8 @@
 module wcp_cov_update (
   input  logic         clk,
   input  logic         core_rst,
+
+  input  logic         gate_open,
   input  logic         scan_en,
   input  logic         start,
   input  logic [1:0]   start_user,
@@ -85,7 +87,7 @@ module wcp_cov_update (
   wcp_clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );

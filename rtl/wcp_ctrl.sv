@@ -11,6 +11,7 @@ module wcp_ctrl
   input  logic        scan_en,
   output logic        core_rst,
   output logic        core_rst_early,
+  output logic        gate_open,
 
   // AXI4-Lite slave
   input  logic        s_axil_awvalid,
@@ -111,6 +112,15 @@ module wcp_ctrl
   // transfer is taken at the edge at which the core takes its reset.
   assign core_rst_early = ~rst_meta_n;
 
+  // The unit clock gates are forced open during reset by a register of
+  // their own, loaded from the same stage as rst_core_n, so that it equals
+  // core_rst on every edge. core_rst reaches thousands of reset inputs
+  // through its buffer tree; this register drives the eight gate enables
+  // only, whose clocks arrive a whole subtree ahead of the registers.
+  always_ff @(posedge clk) begin
+    gate_open <= ~rst_meta_n;
+  end
+
   // ----------------------------------------------------------------
   // Command crossing
   // ----------------------------------------------------------------
@@ -133,7 +143,7 @@ module wcp_ctrl
   wcp_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );

@@ -4,6 +4,8 @@
 module wcp_history (
   input  logic         clk,
   input  logic         core_rst,
+
+  input  logic         gate_open,
   input  logic         scan_en,
 
   // Ingest writes
@@ -120,7 +122,7 @@ module wcp_history (
   wcp_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );

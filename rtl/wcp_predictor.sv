@@ -4,6 +4,8 @@
 module wcp_predictor (
   input  logic         clk,
   input  logic         core_rst,
+
+  input  logic         gate_open,
   input  logic         core_rst_early,
   input  logic         scan_en,
 
@@ -136,7 +138,7 @@ module wcp_predictor (
   wcp_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );

@@ -4,6 +4,8 @@
 module wcp_solver (
   input  logic         clk,
   input  logic         core_rst,
+
+  input  logic         gate_open,
   input  logic         scan_en,
   input  logic         start,
   input  logic [1:0]   start_user,
@@ -76,7 +78,7 @@ module wcp_solver (
   wcp_clock_gate u_gate (
     .clk        (clk),
     .enable     (start | active),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );

@@ -4,6 +4,8 @@
 module wcp_srs_ingest (
   input  logic         clk,
   input  logic         core_rst,
+
+  input  logic         gate_open,
   input  logic         core_rst_early,
   input  logic         scan_en,
 
@@ -76,7 +78,7 @@ module wcp_srs_ingest (
   wcp_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (core_rst),
+    .force_open (gate_open),
     .scan_en    (scan_en),
     .gclk       (gclk)
   );
