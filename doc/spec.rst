@@ -715,14 +715,18 @@ Both resets are synchronous and active low. Flip-flops have a synchronous
 reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
 Each clock gate has ENA = enable | domain reset and SE = ``scan_en``. A
 domain's reset thus opens all gates of that domain and reaches the registers
-of idle units. The two reset pipelines are as follows.
+of idle units. The ``clk`` gates take the reset from ``gate_open``, a
+register loaded from ``rst_meta_n`` like ``rst_core_n``, so that it equals
+``core_rst`` on every edge but drives the eight gate enables only. The two
+reset pipelines are as follows.
 
 +----------------+-----------------------------------------+--------------------------------------+
 | Reset          | Pipeline                                | Resets                               |
 +================+=========================================+======================================+
-| ``rst_n``      | ``rst_meta_n``, then ``rst_core_n`` (no | all ``clk`` flops, opens all ``clk`` |
-|                | reset of their own), ``core_rst`` the   | gates                                |
-|                | inverse of ``rst_core_n``               |                                      |
+| ``rst_n``      | ``rst_meta_n``, then ``rst_core_n`` (no | all ``clk`` flops; ``gate_open``     |
+|                | reset of their own), ``core_rst`` the   | opens all ``clk`` gates              |
+|                | inverse of ``rst_core_n``; beside it    |                                      |
+|                | ``gate_open`` from ``rst_meta_n``       |                                      |
 +----------------+-----------------------------------------+--------------------------------------+
 | ``axil_rst_n`` | ``axil_rst_q``                          | all ``axil_clk`` flops (the domain   |
 |                |                                         | has no clock gate)                   |
@@ -845,8 +849,12 @@ real and then the imaginary part of each sum.
 
 The group accumulator is a one-cycle 40-bit loop (an adder and its hold
 multiplexer), which must fit the register-to-register budget in one cycle. The
-reset ``core_rst`` reaches all ``clk`` flops and clock gates in a full cycle
-through a buffer tree.
+reset ``core_rst`` reaches all ``clk`` flops in a full cycle through a buffer
+tree. The gate enables cannot wait for that tree, because a gate's clock
+arrives a whole subtree ahead of its registers: in run R4 the path from
+``rst_core_n`` through the tree to the ingest gate's enable was the worst
+after the clock tree (-193 ps). ``gate_open`` drives the gate enables
+instead.
 
 Hold at the macro inputs sets the count of hold buffers. At FF the register's
 clock-to-output is about 35 ps against the macro's 50 ps of hold and 8 ps of
