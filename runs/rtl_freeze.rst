@@ -32,3 +32,27 @@ Coverage runs in CI from this commit on (``make signoff-ci``); a clean
 clone of commit ea57630 ran ``.ci/run`` in 10 minutes 51 seconds, before
 the bench gained its beat-gap check. Gate-level simulation of
 the final netlist is left to the sign-off run.
+
+Changes after the freeze
+========================
+
+.. table:: RTL changes after the freeze
+
+   =========  ==========================================  ==========================================
+   Commit     Change                                      Reason
+   =========  ==========================================  ==========================================
+   19a4cee    The unit clock gates are forced open by     Clock tree report of run R4: the path from
+              ``gate_open``, a register of ``u_ctrl``     ``u_ctrl.rst_core_n`` through the reset's
+              loaded from ``rst_meta_n``, instead of by   buffer tree to the ingest gate's enable was
+              ``core_rst``. It equals ``core_rst`` on     the worst path after the tree (-193 ps
+              every edge.                                 before repair, -15 ps after it, on
+                                                          placement parasitics; 490 ps from ``QN`` to
+                                                          ``ENA``).
+   =========  ==========================================  ==========================================
+
+Checks on the RTL of commit e40ae70 (``make lint``, ``make xcheck``, ``make
+signoff-ci``): lint without warning, ``XCHECK PASS``, the bench's 12 runs
+pass with the same workload figures, coverage 99.66% of lines and 99.27%
+of branches, mutants 29 of 30 and 18 of 20 in control. The survivors, 29, 100 and
+106, carry the same descriptions as the survivors of those numbers
+examined in ``mutants.rst``.
