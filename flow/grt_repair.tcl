@@ -10,6 +10,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Only the nets that the repair changes are routed again, so that the
+# clock nets keep the routes on which the tree was judged.
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -repair_tns 20 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
@@ -17,10 +20,16 @@ detailed_placement
 check_placement -verbose
 
 # Run R1 added 3,700 buffers here, and the incremental route that
-# followed ended in local overflow. The whole block is routed again
-# instead, with the stock congestion iterations.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  -congestion_iterations 30 -verbose
+# followed ended in local overflow; the hold buffers are now added at the
+# clock tree, and a few hundred remain for this repair. Should the
+# incremental route still end in overflow, the whole block is routed
+# again, with the stock congestion iterations.
+if {[catch {global_route -end_incremental \
+              -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
+  utl::warn FLW 980 "Incremental global route failed ($message); routing the whole block again."
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+    -congestion_iterations 30 -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
