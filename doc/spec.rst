@@ -1125,7 +1125,12 @@ Each unit's clock gate sits near the middle of its unit, and the tree below it
 is balanced with the rest of the tree. The SRAM clock pins are taken off the
 tool's separate macro tree and hung on the register tree of the unit that owns
 them (history, covariance store, solver and weight store), next to the wrapper
-registers, so that a macro and its registers are clocked together.
+registers, so that a macro and its registers are clocked together. Each pin
+gets a ``BUFx12f`` of its own beside the pin, driven from the net that feeds
+the leaf buffer of the nearest register below the same gate, so that the
+pin sits one stage below the same branch as those registers. Hung on a
+register leaf itself, as before run R8, two history pins lengthened one
+leaf to 70 um, with 238.6 ps of clock slew at TT (run F7, limit 60 ps).
 
 A gate's clock arrives a whole subtree ahead of the registers that it
 drives, so a path into a gate enable has that much less time than one into a
