@@ -255,6 +255,101 @@ lassign [port_spread $ports] mean spread count
 utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps, port registers up to %.1f ps from it." $added $mean $spread]
 
 # ==================================================================
+# Late port registers
+# ==================================================================
+
+# In run F8 the free-clock port registers of two leaves (srs_tready,
+# in_valid, req_ready and accepted) lay 57 to 67 ps after the mean on the
+# routed tree (limit 47.05 ps), behind the tree builder's delay buffers,
+# which the steps above can only lengthen. While a port register lies
+# more than the guard after the mean, the delay buffer nearest above it
+# comes out of the tree, provided that no port register below that
+# buffer then lies more than the guard before the mean. Each buffer
+# counts with its routed delay.
+proc clk_pin_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
+}
+
+proc is_delay_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match delaybuf_* $name] || [string match clock_delay_buffer_* $name] ||
+                [string match eco_clock_delay_buffer_* $name]}]
+}
+
+# The clock buffers above a register, nearest first.
+proc buffers_above {net} {
+  set above {}
+  set driver [driver_of $net]
+  while {$driver ne "" && [$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+    lappend above $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  return $above
+}
+
+set taken 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  lassign [port_spread $ports] mean spread count
+  set arrival {}
+  set above   {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $ports $name]} {
+      continue
+    }
+    dict set arrival $name [expr {1e12 * [dict get $corners slow]}]
+    dict set above   $name [buffers_above [[sta::sta_to_db_pin $pin] getNet]]
+  }
+  set latest ""
+  dict for {name value} $arrival {
+    if {$value - $mean > $guard_ps && ($latest eq "" || $value > [dict get $arrival $latest])} {
+      set latest $name
+    }
+  }
+  if {$latest eq ""} {
+    break
+  }
+  set chosen ""
+  foreach buffer [dict get $above $latest] {
+    if {![is_delay_buffer $buffer]} {
+      continue
+    }
+    set delay [expr {[clk_pin_arrival [$buffer getName]/Y] - [clk_pin_arrival [$buffer getName]/A]}]
+    set earliest 1e9
+    dict for {name buffers} $above {
+      if {[lsearch -exact $buffers $buffer] >= 0} {
+        set earliest [expr {min($earliest, [dict get $arrival $name])}]
+      }
+    }
+    if {$mean - ($earliest - $delay) < $guard_ps} {
+      set chosen $buffer
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::info FLW 986 [format "%s %.1f ps after the mean: no delay buffer above it can come out." $latest [expr {[dict get $arrival $latest] - $mean}]]
+    break
+  }
+  set input  [[$chosen findITerm A] getNet]
+  set output [[$chosen findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  clock_net_changed $input
+  utl::info FLW 987 [format "Delay buffer %s (%.1f ps) taken out above %s, %.1f ps after the mean." \
+    [$chosen getName] $delay $latest [expr {[dict get $arrival $latest] - $mean}]]
+  odb::dbInst_destroy $chosen
+  odb::dbNet_destroy $output
+  incr taken
+}
+lassign [port_spread $ports] mean spread count
+utl::info FLW 972 [format "After the late leaves (%d buffers out): clk mean %.1f ps, port registers up to %.1f ps from it." $taken $mean $spread]
+
+# ==================================================================
 # AXI4-Lite chain
 # ==================================================================
 
