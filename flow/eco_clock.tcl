@@ -144,8 +144,8 @@ proc add_delay_buffers {iterm count} {
   for {set index 0} {$index < $count} {incr index} {
     set number [incr ::eco_delay_buffers]
     set net    [$iterm getNet]
-    set link   [odb::dbNet_create $block eco_clock_delay_$number]
-    set buffer [odb::dbInst_create $block $master eco_clock_delay_buffer_$number]
+    set link   [odb::dbNet_create $block ${::eco_prefix}_clock_delay_$number]
+    set buffer [odb::dbInst_create $block $master ${::eco_prefix}_clock_delay_buffer_$number]
     $iterm disconnect
     $iterm connect $link
     [$buffer findITerm A] connect $net
@@ -274,7 +274,7 @@ proc clk_pin_arrival {pin} {
 proc is_delay_buffer {inst} {
   set name [$inst getName]
   return [expr {[string match delaybuf_* $name] || [string match clock_delay_buffer_* $name] ||
-                [string match eco_clock_delay_buffer_* $name]}]
+                [string match eco*_clock_delay_buffer_* $name]}]
 }
 
 # The clock buffers above a register, nearest first.
@@ -328,7 +328,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
   }
   if {$chosen eq ""} {
-    utl::info FLW 986 [format "%s %.1f ps after the mean: no delay buffer above it can come out." $latest [expr {[dict get $arrival $latest] - $mean}]]
+    utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out." $latest [expr {[dict get $arrival $latest] - $mean}]]
     break
   }
   set input  [[$chosen findITerm A] getNet]

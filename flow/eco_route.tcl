@@ -16,6 +16,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The second pass of the ECO (flow.mk) names its new cells and nets
+# apart from the first pass's.
+set ::eco_prefix [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) > 1 ? "eco$::env(ECO_PASS)" : "eco"}]
+
 # Nets that the repair makes or changes are estimated from placement; the
 # others keep the extraction. Without a source, new nets had no wire at
 # all: in the ECO trial on run R3 the hold repair strung buffers on
@@ -147,7 +151,7 @@ foreach net [[ord::get_db_block] getNets] {
       lappend pins [lindex $load 2]
     }
     # Without -buffer_name, insert_buffer crashed (signal 11 in makeNewInstName).
-    set name eco_split_[incr ::eco_splits]
+    set name ${::eco_prefix}_split_[incr ::eco_splits]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $sta_net -load_pins $pins \
       -buffer_name $name -net_name ${name}_net
     # The buffer's name gets a number appended, so it is found as the

@@ -83,8 +83,11 @@ route:
 # (5_3_fillcell), which is also kept as 5_route_pre_eco, whose date tells
 # whether the ECO has run on the current route. 5_route becomes the ECO's
 # result only if eco_route.tcl judged it no worse than the routed block.
+# A kept result goes through the ECO a second time, on the first pass's
+# own extraction: in run F8 the first pass read +15.1 ps of setup on its
+# estimates and -20.9 ps once routed and extracted, on two endpoints.
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_clock.tcl
-	rm -f $(FLOW_RESULTS)/eco_verdict.txt
+	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
@@ -93,6 +96,16 @@ $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR
 	verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO $$verdict" && \
 	if [ "$$verdict" = kept ]; then \
 	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp $(FLOW_RESULTS)/5_route_eco.spef $(FLOW_RESULTS)/5_route_pass1.spef; \
+	  mv $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt; \
+	  env ECO_SPEF=$(FLOW_RESULTS)/5_route_pass1.spef ECO_PASS=2 \
+	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_2 || exit 1; \
+	  verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO second pass $$verdict" && \
+	  if [ "$$verdict" = kept ]; then \
+	    cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  elif [ "$$verdict" != rejected ]; then \
+	    echo "ECO verdict unreadable: $$verdict" >&2; exit 1; \
+	  fi; \
 	elif [ "$$verdict" = rejected ]; then \
 	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
 	else \
