@@ -112,13 +112,19 @@ repair_design -slew_margin 10 -verbose
 # resizing cannot mend, and sign-off's TT and FF views read it higher
 # than the flow's. Nets of 32 loads or more whose worst load slew passes
 # 240 ps are split by x into groups of at most 24 loads, each behind a
-# buffer of its own.
+# buffer of its own. In run F9 two smaller nets far from their drivers
+# stayed over the limit at every corner, since the repair judges slew on
+# estimates: net9926 (24 loads, 40 um from its BUFx6f, 337.7 ps at SS)
+# and net7724 (one load, 111 um from its BUFx3, 327.8 ps). A net of
+# fewer loads whose worst load slew passes 290 ps is split likewise, and
+# its buffers stand halfway between the driver and their loads.
 set split_nets 0
 set ::eco_splits 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 33 || [$net isDoNotTouch]} {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2 || [$net isDoNotTouch]} {
     continue
   }
+  set many [expr {[llength [$net getITerms]] >= 33}]
   set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
   if {[llength $sta_net] != 1} {
     continue
@@ -134,7 +140,15 @@ foreach net [[ord::get_db_block] getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $x $y $pin]
   }
-  if {$worst <= 240.0} {
+  if {$worst <= ($many ? 240.0 : 290.0)} {
+    continue
+  }
+  set driver_xy ""
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set driver_xy [list $x $y]
+  }
+  if {!$many && $driver_xy eq ""} {
     continue
   }
   set loads [lsort -integer -index 0 $loads]
@@ -165,7 +179,14 @@ foreach net [[ord::get_db_block] getNets] {
     if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
       utl::error FLW 978 "insert_buffer made no buffer on [$net getName]."
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {!$many} {
+      lassign $driver_xy driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
   incr split_nets
