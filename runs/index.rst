@@ -41,10 +41,19 @@ propagated clocks from the tree on.
    F5      1891cfe    1       full sign-off       +7.1      0          +4.3      0         0      82,030 (10,668)     ``route_fifth.rst``
    F6      679ed79    1       Vt recovery         +7.2      n/a        -1.0      0         n/a    81,831              ``route_fifth.rst``
    F7      f0dba29    1       full sign-off       +6.9      0          +6.9      0         0      82,035 (10,669)     ``route_fifth.rst``
+   R8      c3253cb    1       global route        -150.7    -4.50      -47.9     0         n/a    n/a                 ``route_sixth.rst``
+   R9      e40ae70    1       global route        -59.0     -1.90      -32.9     0         n/a    79,339              ``route_sixth.rst``
+   R9b     086781f    1       global route        -15.0     -0.12      -0.2      0         n/a    79,338              ``route_sixth.rst``
+   R10     e40ae70    1       global route        -59.0     -1.90      -32.9     0         n/a    79,339              ``route_sixth.rst``
+   F8      086781f    1       full sign-off       -20.9     -0.031     +7.5      0         0      80,168 (10,549)     ``route_sixth.rst``
+   F9      7b27da1    1       full sign-off       +6.5      0          +8.8      0         0      80,200 (10,551)     ``route_sixth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
-R4 is ``make signoff`` in a clean clone; its figures are extracted after
+R8 to R10 and F8 are in ``route_sixth.rst``: R8 and R10 were stopped in
+detailed routing, R9 and R9b ran at 6 threads to global routing, F8 is
+``make signoff`` in a clean clone with sign-off's figures; F9 reran the ECO
+stage and every later stage on F8's routed block, with sign-off's figures. R4 is ``make signoff`` in a clean clone; its figures are extracted after
 detailed routing, before the ECO. E1 and E2 give the recovery stage's
 extraction of the ECO's result. F4's WNS is sign-off's output setup
 (register setup passes) and its hold is at FF; the flow's own extraction

@@ -10,30 +10,32 @@ one SRS period ahead. It is one flat block, `noctule_wcp`, on ASAP7 at
 
 ![Placed block](runs/layout.png)
 
-The routed, ECO-repaired and recovered block of run F7 (commit f0dba29),
+The routed, ECO-repaired and recovered block of run F9 (commit 7b27da1),
 443.0 x 73.7 um: SRAM macros in black, flip-flops coloured by unit
 (predictor red, history magenta, ingest orange, update green, solver
 blue), other cells grey.
 
-The block is **not signed off**. The latest full sign-off run, F7, judged
-R4's routed block (from `make signoff` in a clean clone of 8bdaf4d) after
-the ECO stage, Vt recovery and final stage of commit f0dba29
-(`runs/route_fifth.rst`): SIGNOFF OPEN with 24 checks passed and none
-failed. Closed: the specification, the bit-exact model, the RTL (frozen
-at commit 65b594c, `runs/rtl_freeze.rst`), the bench with coverage and
-mutants (also in CI), the size check, floorplan, grid, placement, routing,
-DRC on the drawn windows, LVS, equivalence, the gate-level bench,
-crossings, setup and hold at every mode and corner (+6.9 ps each at
-worst), signal slew at every corner, port register skew (34.9 ps of
+The block is **not signed off**. The latest full sign-off run, F9, judged
+the routed block of run F8 (`make signoff` in a clean clone of 086781f)
+after the ECO stage (two passes), Vt recovery and final stage of commit
+7b27da1 (`runs/route_sixth.rst`): SIGNOFF FAIL, 22 checks passed. Closed:
+the specification, the bit-exact model, the RTL (frozen at commit 65b594c,
+with one later change for timing, `runs/rtl_freeze.rst`), the bench with
+coverage and mutants (also in CI), the size check, floorplan, grid,
+placement, routing, DRC on the drawn windows, LVS, equivalence, the proof
+against the RTL (registers mapped word by word in synthesis), the
+gate-level bench, crossings, setup and hold at every mode and corner
+(+6.5 ps setup, +8.8 ps hold at worst), port register skew (25.1 ps of
 47.05), the AXI4-Lite clock offset, the scan shift simulation, the own
-clock check and the Vt shares. Open, each in `signoff/pending` with its
-figure: clock-pin slew on one history leaf that carries two SRAM clock
-pins (238.6 ps at TT against 60); the proof against the RTL (register
-arrays renamed by synthesis; the fix of run R5 moves the ingest clock
-gate's enable path out of reach, runs R6 and R7); power and drop, stopped
-by a locked macro entry; the placed cell count; the two-lane prediction
-goal. Run F6, which moved the SRAM clock pins in the ECO, missed hold by
-1.0 ps in its recovery and was not kept.
+clock check and the Vt shares. Failed in F9: signal slew on 17 pins of
+two nets far from their drivers (337.7 ps at SS against 320; the ECO's
+split of commit 8bf5cc4 takes them on and was not yet judged by a
+sign-off run), and the `rtl` check on the pending row of the run's commit,
+which the proof made stale (the row is now removed). Open, each in
+`signoff/pending` with its figure: clock-pin slew on one ingest leaf of 19
+registers over 158 um (112.5 ps at TT against 60); power and drop,
+stopped by a locked macro entry; the placed cell count; the two-lane
+prediction goal.
 
 ## Targets and results
 
@@ -42,23 +44,26 @@ on the typical-only SRAM views or on cell estimates are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +6.9 ps (registers), +32.4 ps (outputs) | F7, f0dba29 |
-| Hold at SS, TT and FF | slack >= 0 | +6.9 ps at FF, +20.6 ps at TT, +37.6 ps at SS | F7, f0dba29 |
-| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, 18caa22 |
-| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, 18caa22 |
-| Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, 18caa22 |
-| Placed cells | about 48,000 | 82,035 after routing, ECO and recovery (open) | F7, f0dba29 |
-| Synthesized logic cells (size check) | <= 96,000 | 70,150 | S2, 4d38dc0 |
-| SLVT share | <= 32% of cells | 7.9% after recovery | F7, f0dba29 |
-| RVT share after recovery | >= 35% of cells | 79.0% (8,172 cells returned, no slew pin over at SS) | F7, f0dba29 |
-| Port register skew | within 5% of the period of the mean | 34.9 ps of 47.05 ps in sign-off and in the own clock check | F7, f0dba29 |
-| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F7; ir_floorplan, 7bc6c64 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +6.5 ps (sign-off, every path group) | F9, 7b27da1 |
+| Hold at SS, TT and FF | slack >= 0 | +8.8 ps at FF, +20.6 ps at TT, +25.3 ps at SS | F9, 7b27da1 |
+| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F9, 7b27da1 |
+| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F9, 7b27da1 |
+| Prediction rate | <= 32 cycles a group (two-lane figure) | 64 cycles a group with one lane (open) | bench workload, F9, 7b27da1 |
+| Placed cells | about 48,000 | 80,200 after routing, ECO and recovery (open) | F9, 7b27da1 |
+| Synthesized logic cells (size check) | <= 96,000 | 69,799 | F9, 7b27da1 |
+| SLVT share | <= 32% of cells | 12.7% after recovery | F9, 7b27da1 |
+| RVT share after recovery | >= 35% of cells | 71.0% | F9, 7b27da1 |
+| Port register skew | within 5% of the period of the mean | 25.1 ps of 47.05 ps in sign-off and in the own clock check | F9, 7b27da1 |
+| Clock-pin slew | <= 60 ps | 112.5 ps at TT on 14 pins of one ingest leaf (open) | F9, 7b27da1 |
+| Signal slew | <= 320 ps | 337.7 ps at SS, 350.0 ps at FF on 17 pins of two nets (failed) | F9, 7b27da1 |
+| Static IR drop per rail | <= 3% (21 mV) | not measured at sign-off: the check stops on the locked entry for fakeram_256x128, which the layout does not have; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | F9; ir_floorplan, 7bc6c64 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F7, f0dba29 |
-| Coverage | 90% lines and branches | 99.66%, 99.27% | RTL freeze, 18caa22 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | RTL freeze, 18caa22 |
-| Equivalence, gate-level bench | pass | pass | F7, f0dba29 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed, none failed (`runs/route_fifth.rst`) | F7, f0dba29 |
+| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | F9, 7b27da1 |
+| Coverage | 90% lines and branches | 99.66%, 99.27% | F9, 7b27da1 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | F9, 7b27da1 |
+| Equivalence, gate-level bench | pass | pass | F9, 7b27da1 |
+| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F9, 7b27da1 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed (`runs/route_sixth.rst`) | F9, 7b27da1 |
 
 ## Layout of the repository
 
@@ -93,8 +98,9 @@ committed ones, lints the RTL, runs the four-state check, runs `signoff run
 signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
 and holds the placed design to the floorplan, scan and Vt targets. It took
-11 minutes 7 seconds, with an empty HOME, in a clean clone of commit
-679ed79 on this machine.
+13 minutes 36 seconds, with an empty HOME, in a clean clone of commit
+30d4b28 on this machine (the later commits change only the ECO stage,
+pending rows and records).
 
 Stage targets are `make synth`, `floorplan`, `ir_floorplan`, `place`, `cts`,
 `route`, `eco`, `vt_recover` and `final`. `make own_checks` runs the
@@ -107,23 +113,24 @@ dates each tracked file by its last commit first (`scripts/restamp.sh`), so
 a fresh checkout reuses a build folder whose inputs have not changed.
 `build/` may be a link to a cache folder.
 
-`make signoff` ran to its end in a clean clone with an empty build
-folder and an empty HOME (run R4, commit 8bdaf4d to the routed block,
-then 12e97a7 and 1a42af5 pulled in for the ECO stage, runs F3 and F4),
-in about 80 minutes to the routed block, 36 for the ECO, 20 for the
-recovery and 10 for the sign-off command; it exits with an error while
-sign-off or an own check fails. The ECO stage keeps its result only when
-a fresh extraction reads setup and hold no worse than the routed block's
-(`eco_verdict.txt`). A stage result older than one of its hook scripts is
-rebuilt (`scripts/sweep_hooks.sh`). The hand-off target ran on the final
-database of F4 (one session per corner). Detailed routing needs about
-28 GB, so two routes or a route beside a sign-off run do not fit in
-47 GB.
+`make signoff` ran to its end in a clean clone of 086781f with an empty
+build folder and an empty HOME (run F8): about 12 minutes to the placed
+block, 4 for the clock tree, 13 for global routing and its repair (which
+routes only the nets that it changed), 50 for detailed routing, 32 for
+the ECO (one pass; F9's two passes took 60) and 12 for the sign-off
+command; its Vt recovery was held for 55 minutes while another run
+routed. It exits with an error while sign-off or an own
+check fails. The ECO stage keeps its result only when a fresh extraction
+reads setup and hold no worse than its input (`eco_verdict.txt`), and
+sends a kept result through a second pass on its own extraction. A stage
+result older than one of its hook scripts is rebuilt
+(`scripts/sweep_hooks.sh`). The hand-off target ran on the final database
+of F4 (one session per corner), not on F9's. Detailed routing needs about
+28 GB, so two routes do not fit in 47 GB beside each other; an ECO route
+beside a sign-off run left 2.2 GB free at worst.
 
-Runs F5, F6 and F7 were not made from a clean clone: they reran the ECO stage
-and every later stage in a build folder that held R4's routed block, whose
-inputs are unchanged since 8bdaf4d. The ECO stage now sets the free-clock
-and AXI4-Lite arrivals on the extracted parasitics before it repairs
-(`flow/eco_clock.tcl`), splits nets whose slew is the wire's, and keeps
-15 ps of setup and 12 ps of hold; the Vt recovery reads the SDC after its
-extraction, as sign-off does.
+Run F9 was not made from a clean clone: it reran the ECO stage and every
+later stage of commit 7b27da1 in a copy of F8's build folder, whose inputs
+up to routing are those of 086781f. The head of the branch adds the
+smaller-net split of 8bf5cc4 to the ECO stage, which no sign-off run has
+judged yet.
