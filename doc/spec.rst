@@ -1176,7 +1176,13 @@ more than 39 ps early gets one delay buffer, unless that would take
 another of its port registers more than 39 ps late. The scan-chain ends
 count as port registers, since they launch to ``scan_out``. Buffers come
 out of the ``axil_clk`` chain while that brings the offset nearer to zero,
-each counted with its routed delay.
+each counted with its routed delay. While a port register lies more than
+39 ps after the mean, the delay buffer nearest above it comes out of the
+tree, unless a port register below that buffer would then lie more than
+39 ps before the mean (run F8: two ungated leaves 57 to 67 ps late, 35.9
+ps after two buffers came out). A kept ECO result goes through the ECO a
+second time on its own extraction, since the repair judges the nets that
+it changes on estimates (run F8: +15.1 ps on estimates, -20.9 ps routed).
 
 11 Targets
 ==========
