@@ -27,12 +27,13 @@ against the RTL (registers mapped word by word in synthesis), the
 gate-level bench, crossings, setup and hold at every mode and corner
 (+6.5 ps setup, +8.8 ps hold at worst), port register skew (25.1 ps of
 47.05), the AXI4-Lite clock offset, the scan shift simulation, the own
-clock check and the Vt shares. Failed in F9: signal slew on 17 pins of
-two nets far from their drivers (337.7 ps at SS against 320; the ECO's
-split of commit 8bf5cc4 takes them on and was not yet judged by a
-sign-off run), and the `rtl` check on the pending row of the run's commit,
-which the proof made stale (the row is now removed). Open, each in
-`signoff/pending` with its figure: clock-pin slew on one ingest leaf of 19
+clock check and the Vt shares. Failed in F9: the `rtl` check on the
+pending row of the run's commit, which the proof made stale (the row is
+now removed), and signal slew on 17 pins of two nets far from their
+drivers (337.7 ps at SS against 320), now listed in `signoff/pending`; the
+ECO's split of commit 8bf5cc4 takes such nets on and was not yet judged by
+a sign-off run. Open, each in `signoff/pending` with its figure: signal
+slew as above; clock-pin slew on one ingest leaf of 19
 registers over 158 um (112.5 ps at TT against 60); power and drop,
 stopped by a locked macro entry; the placed cell count; the two-lane
 prediction goal.
