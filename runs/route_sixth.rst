@@ -235,3 +235,13 @@ Commit 8bf5cc4 splits nets of fewer than 32 loads too when their worst
 load slew passes 290 ps, with the buffers halfway between the driver and
 their loads. A dry run of the split on F9's routed block, taken before
 the repair, split 73 nets in 85 s.
+
+8 Run F10: smaller-net split
+============================
+
+F10 reran the ECO stage and every later stage of commit 3a082de (the split
+of 8bf5cc4) on F8's routed block, in a copy of its build folder. ECO:
+setup +7.7 ps, hold +10.3 ps after two passes; 0 pins over the slew limit
+before recovery. Sign-off: SIGNOFF OPEN, 24 passed, none failed; open:
+power, ir (locked macro entry), clocks (clock-pin slew 113.8 ps at TT on
+the ingest leaf), goals (one lane). The electrical pending row is removed.

@@ -15,7 +15,7 @@ The routed, ECO-repaired and recovered block of run F9 (commit 7b27da1),
 (predictor red, history magenta, ingest orange, update green, solver
 blue), other cells grey.
 
-The block is **not signed off**. The latest full sign-off run, F9, judged
+The block is **not signed off**. Run F10 (commit 3a082de scripts on F8's routed block, `runs/route_sixth.rst` section 8) gave SIGNOFF OPEN with 24 checks passed and none failed; signal slew passes there. The F9 figures below stand until the table is renewed. The latest full sign-off run, F9, judged
 the routed block of run F8 (`make signoff` in a clean clone of 086781f)
 after the ECO stage (two passes), Vt recovery and final stage of commit
 7b27da1 (`runs/route_sixth.rst`): SIGNOFF FAIL, 22 checks passed. Closed:
