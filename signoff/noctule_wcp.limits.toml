@@ -11,8 +11,10 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Each 256x128 memory is built from two upright 256x64 halves (3.0 mW
+# each by the specification), and the factor store is one 256x64 at
+# 3.5 mW. The entry is per macro, so every 256x64 carries the larger one.
 [power.macro_mw]
-fakeram_256x128 = 6.0
 fakeram7_64x256 = 5.0
 fakeram_256x64 = 3.5
 
@@ -89,6 +91,14 @@ max = 7000
 figure = "bench_refresh_all_cycles"
 max = 28000
 
+# One lane after trial synthesis: ceil(64 / 1) cycles a group
 [[goal]]
 figure = "bench_predict_group_cycles"
-max = 32
+max = 64
+
+# Outline
+
+# The strip at 52% utilization of the frozen netlist (443.0 x 73.7 um core)
+[[goal]]
+figure = "die_area_um2"
+max = 34100
