@@ -51,7 +51,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
 .PHONY: synth floorplan place_global place cts global_route route eco vt_recover final
-.PHONY: ir_floorplan power_sources floorplan_check place_report clean_flow
+.PHONY: ir_floorplan power_sources power_sources_check power_sources_update floorplan_check place_report clean_flow
 
 # ==================================================================
 # Stages
@@ -133,9 +133,24 @@ final: vt_recover
 ir_floorplan: floorplan
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/ir_floorplan.tcl RUN_LOG_NAME_STEM=ir_floorplan
 
-# The bump feed points for sign-off's drop analysis follow the grid.
-power_sources: ir_floorplan
-	cp $(FLOW_REPORTS)/ir_floorplan_sources.toml $(FLOW_ROOT)/signoff/noctule_wcp.power.toml
+# The bump feed points for sign-off's drop analysis follow the floorplan
+# and its grid. power_sources writes them in the build; the committed copy,
+# which sign-off reads, must be the same file, and power_sources_check
+# fails where it is not (CI and make signoff run it). power_sources_update
+# writes the committed copy anew after a change of the floorplan.
+power_sources: floorplan
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
+
+power_sources_check: power_sources
+	@if diff -u $(FLOW_ROOT)/signoff/noctule_wcp.power.toml $(FLOW_REPORTS)/power_sources.toml; then \
+	  echo "POWER SOURCES PASS: signoff/noctule_wcp.power.toml is the floorplan's"; \
+	else \
+	  echo "POWER SOURCES FAIL: signoff/noctule_wcp.power.toml differs from the floorplan's feed points (make power_sources_update)"; \
+	  exit 1; \
+	fi
+
+power_sources_update: power_sources
+	cp $(FLOW_REPORTS)/power_sources.toml $(FLOW_ROOT)/signoff/noctule_wcp.power.toml
 
 place_report: place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=place_report

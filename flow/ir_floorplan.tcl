@@ -76,76 +76,19 @@ utl::info FLW 942 [format "Planned power: SRAMs %.1f mW, logic %.1f mW over %d c
 # Bump map
 # ==================================================================
 
-# Two rows of each rail at 50 um pitch over the strip, the ground bumps
-# 25 um east of the supply bumps. Each bump feeds the M9 straps of its
-# net under its 16 um pad.
-set bump_pitch  50.0
-set bump_offset 25.0
-set pad_size    16.0
+# The assumed bumps of flow/bumps.tcl, each a 16 um pad at the supply.
+source $::env(NOCTULE_ROOT)/flow/bumps.tcl
 
-set die_x0 [expr {[$die xMin] / double($dbu)}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y0 [expr {[$die yMin] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-set middle [expr {($die_y0 + $die_y1) / 2}]
-set rows   [list [expr {$middle - $bump_pitch / 2}] [expr {$middle + $bump_pitch / 2}]]
-
-set bumps(VDD) {}
-set bumps(VSS) {}
-foreach y $rows {
-  for {set x [expr {$die_x0 + $bump_offset}]} {$x <= $die_x1 - $pad_size / 2} {set x [expr {$x + $bump_pitch}]} {
-    lappend bumps(VDD) [list $x $y]
-    set ground_x [expr {$x + $bump_offset}]
-    if {$ground_x <= $die_x1 - $pad_size / 2} {
-      lappend bumps(VSS) [list $ground_x $y]
-    }
-  }
-}
-
-# Points on the M9 straps under each pad, for the sign-off sources.
-proc pad_points {net_name x y} {
-  global block dbu pad_size
-  set points {}
-  set half [expr {$pad_size / 2}]
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {abs($strap_x - $x) > $half} {
-        continue
-      }
-      foreach dy [list [expr {-$half + 2}] 0 [expr {$half - 2}]] {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
-      }
-    }
-  }
-  return $points
-}
-
-set sources [open $reports/ir_floorplan_sources.toml w]
-puts $sources "# ------------------------------------------------------------------"
-puts $sources "# noctule_wcp.power.toml  Supply bumps as sign-off feed points"
-puts $sources "# ------------------------------------------------------------------"
-puts $sources ""
-puts $sources "# Written by flow/ir_floorplan.tcl (make power_sources). Points on the"
-puts $sources "# M9 straps under each 16 um pad: layer, x, y in um."
-puts $sources ""
-puts $sources "\[power\]"
+set bumps [bump_map $block]
 foreach net {VDD VSS} {
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   set vsrc [open $reports/ir_floorplan_$net.vsrc w]
-  set points {}
-  foreach bump $bumps($net) {
+  foreach bump [dict get $bumps $net] {
     lassign $bump x y
     puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $voltage]
-    lappend points {*}[pad_points $net $x $y]
   }
   close $vsrc
-  puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"
 }
-close $sources
 
 # ==================================================================
 # Analysis

@@ -2,239 +2,219 @@
 # noctule_wcp.power.toml  Supply bumps as sign-off feed points
 # ------------------------------------------------------------------
 
-# Written by flow/ir_floorplan.tcl (make power_sources). Points on the
-# M9 straps under each 16 um pad: layer, x, y in um.
+# Generated file: written by flow/power_sources.tcl (make power_sources)
+# from the floorplan database, with the bump map of flow/bumps.tcl.
+# make power_sources_check fails where this copy differs from the
+# floorplan of the build. Points on the M9 straps under each 16 um
+# pad: layer, x, y in um.
+# Die: 444.802 x 75.815 um.
 
 [power]
 sources.VDD = [
-  ["M9", 31.026, 11.881],
-  ["M9", 31.026, 17.881],
-  ["M9", 31.026, 23.881],
-  ["M9", 23.026, 11.881],
-  ["M9", 23.026, 17.881],
-  ["M9", 23.026, 23.881],
-  ["M9", 79.026, 11.881],
-  ["M9", 79.026, 17.881],
-  ["M9", 79.026, 23.881],
-  ["M9", 71.026, 11.881],
-  ["M9", 71.026, 17.881],
-  ["M9", 71.026, 23.881],
-  ["M9", 127.026, 11.881],
-  ["M9", 127.026, 17.881],
-  ["M9", 127.026, 23.881],
-  ["M9", 119.026, 11.881],
-  ["M9", 119.026, 17.881],
-  ["M9", 119.026, 23.881],
-  ["M9", 175.026, 11.881],
-  ["M9", 175.026, 17.881],
-  ["M9", 175.026, 23.881],
-  ["M9", 167.026, 11.881],
-  ["M9", 167.026, 17.881],
-  ["M9", 167.026, 23.881],
-  ["M9", 231.026, 11.881],
-  ["M9", 231.026, 17.881],
-  ["M9", 231.026, 23.881],
-  ["M9", 223.026, 11.881],
-  ["M9", 223.026, 17.881],
-  ["M9", 223.026, 23.881],
-  ["M9", 279.026, 11.881],
-  ["M9", 279.026, 17.881],
-  ["M9", 279.026, 23.881],
-  ["M9", 271.026, 11.881],
-  ["M9", 271.026, 17.881],
-  ["M9", 271.026, 23.881],
-  ["M9", 327.026, 11.881],
-  ["M9", 327.026, 17.881],
-  ["M9", 327.026, 23.881],
-  ["M9", 319.026, 11.881],
-  ["M9", 319.026, 17.881],
-  ["M9", 319.026, 23.881],
-  ["M9", 375.026, 11.881],
-  ["M9", 375.026, 17.881],
-  ["M9", 375.026, 23.881],
-  ["M9", 367.026, 11.881],
-  ["M9", 367.026, 17.881],
-  ["M9", 367.026, 23.881],
-  ["M9", 431.026, 11.881],
-  ["M9", 431.026, 17.881],
-  ["M9", 431.026, 23.881],
-  ["M9", 423.026, 11.881],
-  ["M9", 423.026, 17.881],
-  ["M9", 423.026, 23.881],
-  ["M9", 479.026, 11.881],
-  ["M9", 479.026, 17.881],
-  ["M9", 479.026, 23.881],
-  ["M9", 471.026, 11.881],
-  ["M9", 471.026, 17.881],
-  ["M9", 471.026, 23.881],
-  ["M9", 31.026, 61.881],
-  ["M9", 31.026, 67.881],
-  ["M9", 31.026, 73.881],
-  ["M9", 23.026, 61.881],
-  ["M9", 23.026, 67.881],
-  ["M9", 23.026, 73.881],
-  ["M9", 79.026, 61.881],
-  ["M9", 79.026, 67.881],
-  ["M9", 79.026, 73.881],
-  ["M9", 71.026, 61.881],
-  ["M9", 71.026, 67.881],
-  ["M9", 71.026, 73.881],
-  ["M9", 127.026, 61.881],
-  ["M9", 127.026, 67.881],
-  ["M9", 127.026, 73.881],
-  ["M9", 119.026, 61.881],
-  ["M9", 119.026, 67.881],
-  ["M9", 119.026, 73.881],
-  ["M9", 175.026, 61.881],
-  ["M9", 175.026, 67.881],
-  ["M9", 175.026, 73.881],
-  ["M9", 167.026, 61.881],
-  ["M9", 167.026, 67.881],
-  ["M9", 167.026, 73.881],
-  ["M9", 231.026, 61.881],
-  ["M9", 231.026, 67.881],
-  ["M9", 231.026, 73.881],
-  ["M9", 223.026, 61.881],
-  ["M9", 223.026, 67.881],
-  ["M9", 223.026, 73.881],
-  ["M9", 279.026, 61.881],
-  ["M9", 279.026, 67.881],
-  ["M9", 279.026, 73.881],
-  ["M9", 271.026, 61.881],
-  ["M9", 271.026, 67.881],
-  ["M9", 271.026, 73.881],
-  ["M9", 327.026, 61.881],
-  ["M9", 327.026, 67.881],
-  ["M9", 327.026, 73.881],
-  ["M9", 319.026, 61.881],
-  ["M9", 319.026, 67.881],
-  ["M9", 319.026, 73.881],
-  ["M9", 375.026, 61.881],
-  ["M9", 375.026, 67.881],
-  ["M9", 375.026, 73.881],
-  ["M9", 367.026, 61.881],
-  ["M9", 367.026, 67.881],
-  ["M9", 367.026, 73.881],
-  ["M9", 431.026, 61.881],
-  ["M9", 431.026, 67.881],
-  ["M9", 431.026, 73.881],
-  ["M9", 423.026, 61.881],
-  ["M9", 423.026, 67.881],
-  ["M9", 423.026, 73.881],
-  ["M9", 479.026, 61.881],
-  ["M9", 479.026, 67.881],
-  ["M9", 479.026, 73.881],
-  ["M9", 471.026, 61.881],
-  ["M9", 471.026, 67.881],
-  ["M9", 471.026, 73.881]
+  ["M9", 31.026, 6.907],
+  ["M9", 31.026, 12.907],
+  ["M9", 31.026, 18.907],
+  ["M9", 23.026, 6.907],
+  ["M9", 23.026, 12.907],
+  ["M9", 23.026, 18.907],
+  ["M9", 79.026, 6.907],
+  ["M9", 79.026, 12.907],
+  ["M9", 79.026, 18.907],
+  ["M9", 71.026, 6.907],
+  ["M9", 71.026, 12.907],
+  ["M9", 71.026, 18.907],
+  ["M9", 127.026, 6.907],
+  ["M9", 127.026, 12.907],
+  ["M9", 127.026, 18.907],
+  ["M9", 119.026, 6.907],
+  ["M9", 119.026, 12.907],
+  ["M9", 119.026, 18.907],
+  ["M9", 175.026, 6.907],
+  ["M9", 175.026, 12.907],
+  ["M9", 175.026, 18.907],
+  ["M9", 167.026, 6.907],
+  ["M9", 167.026, 12.907],
+  ["M9", 167.026, 18.907],
+  ["M9", 231.026, 6.907],
+  ["M9", 231.026, 12.907],
+  ["M9", 231.026, 18.907],
+  ["M9", 223.026, 6.907],
+  ["M9", 223.026, 12.907],
+  ["M9", 223.026, 18.907],
+  ["M9", 279.026, 6.907],
+  ["M9", 279.026, 12.907],
+  ["M9", 279.026, 18.907],
+  ["M9", 271.026, 6.907],
+  ["M9", 271.026, 12.907],
+  ["M9", 271.026, 18.907],
+  ["M9", 327.026, 6.907],
+  ["M9", 327.026, 12.907],
+  ["M9", 327.026, 18.907],
+  ["M9", 319.026, 6.907],
+  ["M9", 319.026, 12.907],
+  ["M9", 319.026, 18.907],
+  ["M9", 375.026, 6.907],
+  ["M9", 375.026, 12.907],
+  ["M9", 375.026, 18.907],
+  ["M9", 367.026, 6.907],
+  ["M9", 367.026, 12.907],
+  ["M9", 367.026, 18.907],
+  ["M9", 431.026, 6.907],
+  ["M9", 431.026, 12.907],
+  ["M9", 431.026, 18.907],
+  ["M9", 423.026, 6.907],
+  ["M9", 423.026, 12.907],
+  ["M9", 423.026, 18.907],
+  ["M9", 31.026, 56.907],
+  ["M9", 31.026, 62.907],
+  ["M9", 31.026, 68.907],
+  ["M9", 23.026, 56.907],
+  ["M9", 23.026, 62.907],
+  ["M9", 23.026, 68.907],
+  ["M9", 79.026, 56.907],
+  ["M9", 79.026, 62.907],
+  ["M9", 79.026, 68.907],
+  ["M9", 71.026, 56.907],
+  ["M9", 71.026, 62.907],
+  ["M9", 71.026, 68.907],
+  ["M9", 127.026, 56.907],
+  ["M9", 127.026, 62.907],
+  ["M9", 127.026, 68.907],
+  ["M9", 119.026, 56.907],
+  ["M9", 119.026, 62.907],
+  ["M9", 119.026, 68.907],
+  ["M9", 175.026, 56.907],
+  ["M9", 175.026, 62.907],
+  ["M9", 175.026, 68.907],
+  ["M9", 167.026, 56.907],
+  ["M9", 167.026, 62.907],
+  ["M9", 167.026, 68.907],
+  ["M9", 231.026, 56.907],
+  ["M9", 231.026, 62.907],
+  ["M9", 231.026, 68.907],
+  ["M9", 223.026, 56.907],
+  ["M9", 223.026, 62.907],
+  ["M9", 223.026, 68.907],
+  ["M9", 279.026, 56.907],
+  ["M9", 279.026, 62.907],
+  ["M9", 279.026, 68.907],
+  ["M9", 271.026, 56.907],
+  ["M9", 271.026, 62.907],
+  ["M9", 271.026, 68.907],
+  ["M9", 327.026, 56.907],
+  ["M9", 327.026, 62.907],
+  ["M9", 327.026, 68.907],
+  ["M9", 319.026, 56.907],
+  ["M9", 319.026, 62.907],
+  ["M9", 319.026, 68.907],
+  ["M9", 375.026, 56.907],
+  ["M9", 375.026, 62.907],
+  ["M9", 375.026, 68.907],
+  ["M9", 367.026, 56.907],
+  ["M9", 367.026, 62.907],
+  ["M9", 367.026, 68.907],
+  ["M9", 431.026, 56.907],
+  ["M9", 431.026, 62.907],
+  ["M9", 431.026, 68.907],
+  ["M9", 423.026, 56.907],
+  ["M9", 423.026, 62.907],
+  ["M9", 423.026, 68.907]
 ]
 sources.VSS = [
-  ["M9", 51.026, 11.881],
-  ["M9", 51.026, 17.881],
-  ["M9", 51.026, 23.881],
-  ["M9", 43.026, 11.881],
-  ["M9", 43.026, 17.881],
-  ["M9", 43.026, 23.881],
-  ["M9", 107.026, 11.881],
-  ["M9", 107.026, 17.881],
-  ["M9", 107.026, 23.881],
-  ["M9", 99.026, 11.881],
-  ["M9", 99.026, 17.881],
-  ["M9", 99.026, 23.881],
-  ["M9", 155.026, 11.881],
-  ["M9", 155.026, 17.881],
-  ["M9", 155.026, 23.881],
-  ["M9", 147.026, 11.881],
-  ["M9", 147.026, 17.881],
-  ["M9", 147.026, 23.881],
-  ["M9", 203.026, 11.881],
-  ["M9", 203.026, 17.881],
-  ["M9", 203.026, 23.881],
-  ["M9", 195.026, 11.881],
-  ["M9", 195.026, 17.881],
-  ["M9", 195.026, 23.881],
-  ["M9", 251.026, 11.881],
-  ["M9", 251.026, 17.881],
-  ["M9", 251.026, 23.881],
-  ["M9", 243.026, 11.881],
-  ["M9", 243.026, 17.881],
-  ["M9", 243.026, 23.881],
-  ["M9", 307.026, 11.881],
-  ["M9", 307.026, 17.881],
-  ["M9", 307.026, 23.881],
-  ["M9", 299.026, 11.881],
-  ["M9", 299.026, 17.881],
-  ["M9", 299.026, 23.881],
-  ["M9", 355.026, 11.881],
-  ["M9", 355.026, 17.881],
-  ["M9", 355.026, 23.881],
-  ["M9", 347.026, 11.881],
-  ["M9", 347.026, 17.881],
-  ["M9", 347.026, 23.881],
-  ["M9", 403.026, 11.881],
-  ["M9", 403.026, 17.881],
-  ["M9", 403.026, 23.881],
-  ["M9", 395.026, 11.881],
-  ["M9", 395.026, 17.881],
-  ["M9", 395.026, 23.881],
-  ["M9", 451.026, 11.881],
-  ["M9", 451.026, 17.881],
-  ["M9", 451.026, 23.881],
-  ["M9", 443.026, 11.881],
-  ["M9", 443.026, 17.881],
-  ["M9", 443.026, 23.881],
-  ["M9", 51.026, 61.881],
-  ["M9", 51.026, 67.881],
-  ["M9", 51.026, 73.881],
-  ["M9", 43.026, 61.881],
-  ["M9", 43.026, 67.881],
-  ["M9", 43.026, 73.881],
-  ["M9", 107.026, 61.881],
-  ["M9", 107.026, 67.881],
-  ["M9", 107.026, 73.881],
-  ["M9", 99.026, 61.881],
-  ["M9", 99.026, 67.881],
-  ["M9", 99.026, 73.881],
-  ["M9", 155.026, 61.881],
-  ["M9", 155.026, 67.881],
-  ["M9", 155.026, 73.881],
-  ["M9", 147.026, 61.881],
-  ["M9", 147.026, 67.881],
-  ["M9", 147.026, 73.881],
-  ["M9", 203.026, 61.881],
-  ["M9", 203.026, 67.881],
-  ["M9", 203.026, 73.881],
-  ["M9", 195.026, 61.881],
-  ["M9", 195.026, 67.881],
-  ["M9", 195.026, 73.881],
-  ["M9", 251.026, 61.881],
-  ["M9", 251.026, 67.881],
-  ["M9", 251.026, 73.881],
-  ["M9", 243.026, 61.881],
-  ["M9", 243.026, 67.881],
-  ["M9", 243.026, 73.881],
-  ["M9", 307.026, 61.881],
-  ["M9", 307.026, 67.881],
-  ["M9", 307.026, 73.881],
-  ["M9", 299.026, 61.881],
-  ["M9", 299.026, 67.881],
-  ["M9", 299.026, 73.881],
-  ["M9", 355.026, 61.881],
-  ["M9", 355.026, 67.881],
-  ["M9", 355.026, 73.881],
-  ["M9", 347.026, 61.881],
-  ["M9", 347.026, 67.881],
-  ["M9", 347.026, 73.881],
-  ["M9", 403.026, 61.881],
-  ["M9", 403.026, 67.881],
-  ["M9", 403.026, 73.881],
-  ["M9", 395.026, 61.881],
-  ["M9", 395.026, 67.881],
-  ["M9", 395.026, 73.881],
-  ["M9", 451.026, 61.881],
-  ["M9", 451.026, 67.881],
-  ["M9", 451.026, 73.881],
-  ["M9", 443.026, 61.881],
-  ["M9", 443.026, 67.881],
-  ["M9", 443.026, 73.881]
+  ["M9", 51.026, 6.907],
+  ["M9", 51.026, 12.907],
+  ["M9", 51.026, 18.907],
+  ["M9", 43.026, 6.907],
+  ["M9", 43.026, 12.907],
+  ["M9", 43.026, 18.907],
+  ["M9", 107.026, 6.907],
+  ["M9", 107.026, 12.907],
+  ["M9", 107.026, 18.907],
+  ["M9", 99.026, 6.907],
+  ["M9", 99.026, 12.907],
+  ["M9", 99.026, 18.907],
+  ["M9", 155.026, 6.907],
+  ["M9", 155.026, 12.907],
+  ["M9", 155.026, 18.907],
+  ["M9", 147.026, 6.907],
+  ["M9", 147.026, 12.907],
+  ["M9", 147.026, 18.907],
+  ["M9", 203.026, 6.907],
+  ["M9", 203.026, 12.907],
+  ["M9", 203.026, 18.907],
+  ["M9", 195.026, 6.907],
+  ["M9", 195.026, 12.907],
+  ["M9", 195.026, 18.907],
+  ["M9", 251.026, 6.907],
+  ["M9", 251.026, 12.907],
+  ["M9", 251.026, 18.907],
+  ["M9", 243.026, 6.907],
+  ["M9", 243.026, 12.907],
+  ["M9", 243.026, 18.907],
+  ["M9", 307.026, 6.907],
+  ["M9", 307.026, 12.907],
+  ["M9", 307.026, 18.907],
+  ["M9", 299.026, 6.907],
+  ["M9", 299.026, 12.907],
+  ["M9", 299.026, 18.907],
+  ["M9", 355.026, 6.907],
+  ["M9", 355.026, 12.907],
+  ["M9", 355.026, 18.907],
+  ["M9", 347.026, 6.907],
+  ["M9", 347.026, 12.907],
+  ["M9", 347.026, 18.907],
+  ["M9", 403.026, 6.907],
+  ["M9", 403.026, 12.907],
+  ["M9", 403.026, 18.907],
+  ["M9", 395.026, 6.907],
+  ["M9", 395.026, 12.907],
+  ["M9", 395.026, 18.907],
+  ["M9", 51.026, 56.907],
+  ["M9", 51.026, 62.907],
+  ["M9", 51.026, 68.907],
+  ["M9", 43.026, 56.907],
+  ["M9", 43.026, 62.907],
+  ["M9", 43.026, 68.907],
+  ["M9", 107.026, 56.907],
+  ["M9", 107.026, 62.907],
+  ["M9", 107.026, 68.907],
+  ["M9", 99.026, 56.907],
+  ["M9", 99.026, 62.907],
+  ["M9", 99.026, 68.907],
+  ["M9", 155.026, 56.907],
+  ["M9", 155.026, 62.907],
+  ["M9", 155.026, 68.907],
+  ["M9", 147.026, 56.907],
+  ["M9", 147.026, 62.907],
+  ["M9", 147.026, 68.907],
+  ["M9", 203.026, 56.907],
+  ["M9", 203.026, 62.907],
+  ["M9", 203.026, 68.907],
+  ["M9", 195.026, 56.907],
+  ["M9", 195.026, 62.907],
+  ["M9", 195.026, 68.907],
+  ["M9", 251.026, 56.907],
+  ["M9", 251.026, 62.907],
+  ["M9", 251.026, 68.907],
+  ["M9", 243.026, 56.907],
+  ["M9", 243.026, 62.907],
+  ["M9", 243.026, 68.907],
+  ["M9", 307.026, 56.907],
+  ["M9", 307.026, 62.907],
+  ["M9", 307.026, 68.907],
+  ["M9", 299.026, 56.907],
+  ["M9", 299.026, 62.907],
+  ["M9", 299.026, 68.907],
+  ["M9", 355.026, 56.907],
+  ["M9", 355.026, 62.907],
+  ["M9", 355.026, 68.907],
+  ["M9", 347.026, 56.907],
+  ["M9", 347.026, 62.907],
+  ["M9", 347.026, 68.907],
+  ["M9", 403.026, 56.907],
+  ["M9", 403.026, 62.907],
+  ["M9", 403.026, 68.907],
+  ["M9", 395.026, 56.907],
+  ["M9", 395.026, 62.907],
+  ["M9", 395.026, 68.907]
 ]

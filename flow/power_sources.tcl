@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# power_sources.tcl  Sign-off feed points from the floorplan
+# ------------------------------------------------------------------
+
+# Reads the floorplan with its grid and writes the feed points of the
+# assumed bump map (flow/bumps.tcl) for sign-off's drop analysis.
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
+source $::env(NOCTULE_ROOT)/flow/bumps.tcl
+
+set block [ord::get_db_block]
+set path  $::env(REPORTS_DIR)/power_sources.toml
+write_power_sources $block $path
+utl::info FLW 946 "Feed points written to $path."
