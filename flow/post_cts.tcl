@@ -5,6 +5,205 @@
 set block [ord::get_db_block]
 
 # ==================================================================
+# Leaf spans
+# ==================================================================
+
+# The tree builder can give one leaf buffer registers far apart: in runs
+# F8 and F9 the leaf clknet_leaf_26_u_srs_ingest.gclk drove 19 registers
+# spread over 158 um along the north edge, and 14 of its clock pins read
+# 112.5 ps of slew at TT against a limit of 60 ps. Each leaf whose
+# registers span more than leaf_span_um (half perimeter of their box) is
+# split here: its registers are cut in two at the median of the longer
+# side of their box until each group fits, and every group but the one
+# nearest the old buffer gets a buffer of the same cell, fed from the
+# same net, in its middle. The old buffer moves to the middle of its own
+# group. The tree keeps its depth, so the groups stay on one level.
+set leaf_span_um 45.0
+
+proc leaf_registers {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Half perimeter of the box of the pins, in um.
+proc pins_span {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {(([lindex $xs end] - [lindex $xs 0]) + ([lindex $ys end] - [lindex $ys 0])) / double($dbu)}]
+}
+
+proc split_group {iterms limit} {
+  if {[llength $iterms] < 2 || [pins_span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set sorted_x [lsort -integer $xs]
+  set sorted_y [lsort -integer $ys]
+  set axis [expr {([lindex $sorted_x end] - [lindex $sorted_x 0]) >= ([lindex $sorted_y end] - [lindex $sorted_y 0]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [pin_centre $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half  [expr {[llength $keyed] / 2}]
+  set lower {}
+  set upper {}
+  foreach pair [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend lower [lindex $pair 1]
+  }
+  foreach pair [lrange $keyed $half end] {
+    lappend upper [lindex $pair 1]
+  }
+  return [concat [split_group $lower $limit] [split_group $upper $limit]]
+}
+
+proc group_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A buffer, inverter or clock gate that drives a net further down. The
+# tree builder's dummy loads (inverters with no output net) are loads.
+proc tree_cell {inst} {
+  if {![regexp {^(BUF|INV|CLK|HB|ICG)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf nets: clock nets driven by a buffer or inverter with no buffer,
+# inverter or clock gate among their loads. Nets that drive those belong
+# to the trunk and its delay chains, and are left as the tree builder
+# made them, since a second buffer there would change the balance of
+# whole subtrees.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CLK|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks [leaf_registers $net]
+    set all   [expr {[llength $sinks] > 0}]
+    foreach iterm $sinks {
+      if {[tree_cell [$iterm getInst]]} {
+        set all 0
+        break
+      }
+    }
+    if {$all} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set split_count 0
+foreach net [leaf_nets] {
+  set sinks [leaf_registers $net]
+  set span  [pins_span $sinks]
+  if {$span <= $leaf_span_um} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  set feed   [[$driver findITerm A] getNet]
+  set groups [split_group $sinks $leaf_span_um]
+  lassign [pin_centre [$driver findITerm A]] driver_x driver_y
+  set keep  0
+  set best  1e30
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set keep $index
+    }
+    incr index
+  }
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    if {$index == $keep} {
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+    } else {
+      set name   "[$net getName]_split_$index"
+      set branch [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $branch
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr split_count
+    }
+    incr index
+  }
+  set spans {}
+  foreach group $groups {
+    lappend spans [format %.1f [pins_span $group]]
+  }
+  utl::info FLW 960 [format "%-44s %3d registers over %6.1f um split into %d leaves (%s um)." \
+    [$net getName] [llength $sinks] $span [llength $groups] [join $spans ", "]]
+}
+utl::info FLW 961 "$split_count leaf buffers added for leaves over $leaf_span_um um."
+
+# ==================================================================
 # SRAM clock pins
 # ==================================================================
 
@@ -304,3 +503,87 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ==================================================================
+# Tree report: leaf spans of every tree
+# ==================================================================
+
+# For each tree (the clock gate above it, or the clock port where no gate
+# is on the way), the number of leaves and the widest leaf: its registers,
+# the half perimeter of their box and that of the box with its buffer.
+proc tree_root {net} {
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    return "?"
+  }
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return "?"
+  }
+  return [tree_root [$input getNet]]
+}
+
+# Every clock net that clocks a register is read, leaves and trunk nets
+# alike; the span counts the registers only (with the tree builder's
+# dummy loads).
+proc register_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [leaf_driver $net] eq ""} {
+      continue
+    }
+    set registers {}
+    foreach iterm [leaf_registers $net] {
+      if {![tree_cell [$iterm getInst]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend nets [list $net $registers]
+    }
+  }
+  return $nets
+}
+
+set trees {}
+foreach pair [register_nets] {
+  lassign $pair net sinks
+  set root   [tree_root $net]
+  set span   [pins_span $sinks]
+  set output ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  set whole  [pins_span [concat $sinks [list $output]]]
+  if {![dict exists $trees $root]} {
+    dict set trees $root [list 0 "" 0 -1.0 0.0]
+  }
+  lassign [dict get $trees $root] leaves widest count widest_span widest_whole
+  incr leaves
+  if {$span > $widest_span} {
+    set widest [$net getName]
+    set count [llength $sinks]
+    set widest_span $span
+    set widest_whole $whole
+  }
+  dict set trees $root [list $leaves $widest $count $widest_span $widest_whole]
+}
+set report [open $::env(REPORTS_DIR)/cts_leaf_spans.rpt w]
+puts $report [format "%-36s %6s  %-52s %5s %9s %9s" tree leaves "widest leaf" regs span_um with_buf]
+set worst 0.0
+dict for {root fields} $trees {
+  lassign $fields leaves widest count span whole
+  puts $report [format "%-36s %6d  %-52s %5d %9.1f %9.1f" $root $leaves $widest $count $span $whole]
+  set worst [expr {max($worst, $span)}]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/cts_leaf_spans.rpt]
+utl::info FLW 962 [format "Widest leaf after the tree step: %.1f um (limit %.1f um)." $worst $leaf_span_um]
