@@ -119,7 +119,12 @@ set_output_delay {*}$core_side -min 0   $misc_outputs
 # the root of their trees, can never meet. The flow gives them ten cycles
 # of the capturing clock, and the hold check stays on its edge (-end, since
 # the launch clock is clk and some SE pins are on axil_clk). Sign-off reads
-# its modes with SIGNOFF_MODE set and never sees this exception.
+# its modes with SIGNOFF_MODE set and never sees this exception; its shift
+# mode leaves scan_en free and times the same paths at 10 ns, setup with
+# 3.0 ns of input budget (7 ns left, tighter than the 8.9 ns that the
+# flow allows here) and hold on the same edge with the same minimum input
+# delay of 0, so the shift mode shows every check that this exception
+# changes.
 if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold  9  -end -from [get_ports scan_en]

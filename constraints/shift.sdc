@@ -17,8 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every flop shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode: it switches between shift and
+# capture at the shift rate, so its paths to the SE pin of every scan
+# flip-flop and to the test enable of every clock gate are timed here,
+# setup and hold, under the port budget below (3.0 ns of 10 ns). With the
+# enable free, the capture paths are timed at the shift rate too.
 
 # ==================================================================
 # Variation
