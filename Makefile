@@ -11,7 +11,7 @@ RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 .PHONY: all ci test model cases lint xcheck bench mutants signoff-ci early signoff picture
-.PHONY: clock_check scan_shift vt_final own_checks handoff
+.PHONY: clock_check scan_shift vt_final vt_leakage scan_en_paths own_checks handoff
 
 all: place
 
@@ -69,7 +69,7 @@ signoff-ci:
 early: place_global
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(OUT)/early
 
-ci: model cases lint xcheck signoff-ci early floorplan_check
+ci: model cases lint xcheck signoff-ci early floorplan_check power_sources_check
 
 test: ci
 
@@ -95,6 +95,26 @@ vt_final:
 	env VT_ODB=$(abspath $(FINAL_ODB)) VT_RVT_FLOOR=35 \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_final
 
+# The shift mode's paths from scan_en at SS and FF, on the extraction
+# that sign-off judged.
+scan_en_paths:
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; key=$${pair##*:}; \
+	  spef=$$(ls $(HANDOFF_SIGNED)/parasitics/*$$key*.spef 2>/dev/null | head -1); \
+	  if [ -z "$$spef" ]; then echo "no sign-off extraction for $$key in $(HANDOFF_SIGNED)/parasitics"; exit 1; fi; \
+	  env SCAN_EN_SPEF=$$spef $(FLOW_ORFS) CORNERS=$$corner \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/scripts/scan_en_paths.tcl RUN_LOG_NAME_STEM=scan_en_paths_$$corner || exit 1; \
+	done
+
+# Leakage before the Vt recovery (6_1_fill, whose swaps the final stage
+# applies) and after it (6_final), at TT and SS, one session each.
+vt_leakage:
+	for odb in 6_1_fill 6_final; do for corner in typical slow; do \
+	  env LEAK_ODB=$(abspath $(FLOW_RESULTS))/$$odb.odb LEAK_OUT=$(abspath $(FLOW_REPORTS))/leakage_$${odb}_$$corner.txt \
+	    $(FLOW_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_leakage.tcl RUN_LOG_NAME_STEM=leakage_$${odb}_$$corner || exit 1; \
+	done; done
+	cat $(FLOW_REPORTS)/leakage_*.txt
+
 # Each check runs, and the target fails at the end if any of them failed.
 own_checks:
 	status=0; \
@@ -107,26 +127,42 @@ own_checks:
 # Hand-off views of the final block
 # ==================================================================
 
-HANDOFF = $(abspath build/handoff)
+# Written from the database and the extraction that sign-off judged
+# (build/signoff/full), one session a corner. A view that fails to write
+# fails the target.
+HANDOFF        = $(abspath build/handoff)
+HANDOFF_SIGNED = $(abspath $(OUT)/full)
 
 handoff:
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  env NOCTULE_HANDOFF=$(HANDOFF) $(FLOW_ORFS) CORNERS=$$corner \
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; key=$${pair##*:}; \
+	  spef=$$(ls $(HANDOFF_SIGNED)/parasitics/*$$key*.spef 2>/dev/null | head -1); \
+	  if [ -z "$$spef" ]; then echo "HANDOFF FAIL: no sign-off extraction for $$key in $(HANDOFF_SIGNED)/parasitics"; exit 1; fi; \
+	  env NOCTULE_HANDOFF=$(HANDOFF) NOCTULE_SPEF=$$spef $(FLOW_ORFS) CORNERS=$$corner \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_view.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  test -s $(HANDOFF)/noctule_wcp_$$corner.lib || { echo "HANDOFF FAIL: no timing view at $$corner"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/noctule_wcp_$$key.spef; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds  $(HANDOFF)/noctule_wcp.gds
-	cp $(FLOW_RESULTS)/6_final.v    $(HANDOFF)/noctule_wcp.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/noctule_wcp.spef
-	cp constraints/noctule_wcp.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/noctule_wcp.gds
+	mkdir -p $(HANDOFF)/sdc
+	cp constraints/noctule_wcp.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	for view in noctule_wcp.gds noctule_wcp.lef noctule_wcp.v noctule_wcp_pg.v; do \
+	  test -s $(HANDOFF)/$$view || { echo "HANDOFF FAIL: $$view missing"; exit 1; }; \
+	done
+	ls -l $(HANDOFF) $(HANDOFF)/sdc
+	@echo "HANDOFF PASS: every view written"
 
 # ==================================================================
 # Full sign-off (hours; outside CI)
 # ==================================================================
 
-signoff: final
+# The feed points that sign-off reads must be the floorplan's, the views
+# are written from what sign-off judged, and the own checks run on the
+# same database. The target fails if any of them fails.
+signoff: final power_sources_check
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/full || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
