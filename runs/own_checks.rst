@@ -35,11 +35,17 @@ that it can fail.
    ``make vt_final``           copy of ``3_place.odb`` of run P3 with      exit 1: ``FAIL: SLVT 83.0% is above the
                                every RVT cell swapped to its SLVT twin     cap of 32%`` and ``FAIL: RVT 0.0% is below
                                                                            the floor of 35%``
-   ECO verdict                 the judging part of ``eco_route.tcl`` in    ``ECO rejected: setup -100.0 ps (from
-   (``eco_route.tcl``)         ``tclsh`` with the worst slack stubbed to   -26.6)``, ``eco_verdict.txt`` reads
+   ``eco_route.tcl`` verdict   the judging part of ``eco_route.tcl`` in    ``ECO rejected: setup -100.0 ps (from
+                               ``tclsh`` with the worst slack stubbed to   -26.6)``, ``eco_verdict.txt`` reads
                                -100 ps against -26.6 ps before the ECO     ``rejected``; stubbed to -10 ps: ``kept``
-   ECO verdict reader          ``eco_verdict.txt`` holding ``garbage``     exit 1: ``ECO verdict unreadable: garbage``
-   (``flow/flow.mk``)          (the recipe's lines run in ``bash``)
+   ``flow.mk`` verdict reader  ``eco_verdict.txt`` holding ``garbage``     exit 1: ``ECO verdict unreadable: garbage``
+                               (the recipe's lines run in ``bash``)
+   ``power_sources_check``     the committed feed points with one VDD      exit 2: ``POWER SOURCES FAIL``, the diff
+                               point moved to 471.026, 17.881 um (the old  shows the moved line; on the unedited
+                               file's east point), floorplan of run F11    copy ``POWER SOURCES PASS`` (floorplan of
+                                                                           run F11, commit 4b848f8)
+   ``make handoff``            no sign-off extraction in                   exit 2: ``HANDOFF FAIL: no sign-off
+                               ``build/signoff/full``                      extraction for SS``
    ==========================  ==========================================  ==========================================
 
 The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)
