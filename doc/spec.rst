@@ -770,8 +770,11 @@ are given in the interface specification, section 7.
 6.3 Modes and scan
 ------------------
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
-clocks run at 100 MHz (10 ns). Scan is full, with eight chains, each inside
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+(10 ns) and ``scan_en`` is left free, since it switches between shift and
+capture at that rate: its paths to the SE pin of every scan flip-flop and to
+the test enable of every clock gate are timed there, setup and hold, with
+3.0 ns of input budget. ``func`` holds ``scan_en`` at 0. Scan is full, with eight chains, each inside
 one clock domain. The flow swaps flip-flops for ``SDFHx*`` and stitches the
 chains by location, one clock gate's flip-flops after another. Once the
 clock tree is built, each chain takes its flip-flops leaf by leaf, the latest

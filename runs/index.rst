@@ -47,10 +47,20 @@ propagated clocks from the tree on.
    R10     e40ae70    1       global route        -59.0     -1.90      -32.9     0         n/a    79,339              ``route_sixth.rst``
    F8      086781f    1       full sign-off       -20.9     -0.031     +7.5      0         0      80,168 (10,549)     ``route_sixth.rst``
    F9      7b27da1    1       full sign-off       +6.5      0          +8.8      0         0      80,200 (10,551)     ``route_sixth.rst``
+   F10     3a082de    1       full sign-off       +7.7      n/a        +10.3     0         0      n/a                 ``route_sixth.rst``
+   C5      2b7602d    1       clock tree          -5.1      n/a        -10.6     n/a       n/a    n/a                 ``route_seventh.rst``
+   C6      8cca3ba    1       clock tree          -5.1      n/a        -10.6     n/a       n/a    n/a                 ``route_seventh.rst``
+   E3      0f863f5    1       early sign-off      n/a       n/a        n/a       n/a       n/a    n/a                 ``route_seventh.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
-R8 to R10 and F8 are in ``route_sixth.rst``: R8 and R10 were stopped in
+F10's figures are its ECO stage's extraction; its sign-off figures and
+own checks were not read before the machine that held its build was
+replaced. C5 and C6 ran the tree step on the placement of 2b7602d (C5's
+commit is that placement's; it ran the uncommitted first forms of the
+leaf split) and give the tree step's last figures with placement
+parasitics. E3 is ``signoff run --early`` on that placement with the
+shift mode of 0f863f5. R8 to R10 and F8 are in ``route_sixth.rst``: R8 and R10 were stopped in
 detailed routing, R9 and R9b ran at 6 threads to global routing, F8 is
 ``make signoff`` in a clean clone with sign-off's figures; F9 reran the ECO
 stage and every later stage on F8's routed block, with sign-off's figures. R4 is ``make signoff`` in a clean clone; its figures are extracted after

@@ -1,0 +1,127 @@
+==========================================================================
+Runs C5, C6, E3 and F11: leaf split, scan_en in the shift mode, closure
+==========================================================================
+
+The machine that held the build folders of runs F8 to F10 was replaced, and
+with it every database. F10's own checks, figures and layout were not read
+before that, so F10 stands only as its sign-off verdict in
+``route_sixth.rst`` section 8. Every figure below comes from a run made on
+the new machine, at the flow's 8 threads unless a run says otherwise.
+
+1 Changes
+=========
+
++-------------+--------------------------------------------------------------+
+| Commit      | Change                                                       |
++=============+==============================================================+
+| 2b7602d     | locked limits renewed: ``[power.macro_mw]`` per macro        |
+|             | (``fakeram_256x64`` 3.5 mW on all nine halves,               |
+|             | ``fakeram7_64x256`` 5.0 mW), prediction goal 64 cycles a     |
+|             | group at one lane, die area goal 34,100 um2; the planned     |
+|             | size corrected to about 80,000 placed cells (specification   |
+|             | section 2.1)                                                 |
++-------------+--------------------------------------------------------------+
+| ff192d3     | sign-off feed points written from the floorplan              |
+|             | (``flow/bumps.tcl``, ``flow/power_sources.tcl``); the        |
+|             | committed copy is checked against the build                  |
+|             | (``power_sources_check``, in CI and ``make signoff``)        |
++-------------+--------------------------------------------------------------+
+| 8cca3ba     | tree step: leaves whose registers span over 45 um are split, |
+|             | and the widest leaf of every tree is reported                |
++-------------+--------------------------------------------------------------+
+| 0f863f5     | shift mode: ``scan_en`` free, timed to every SE and TE pin   |
++-------------+--------------------------------------------------------------+
+| 4b848f8     | ``make signoff`` checks the feed points and writes the       |
+|             | hand-off views; leakage, ``scan_en`` path and pin table      |
+|             | scripts; pending rows emptied                                |
++-------------+--------------------------------------------------------------+
+
+2 Feed points
+=============
+
+The committed ``signoff/noctule_wcp.power.toml`` had been written on the
+two-lane floorplan: VDD points at x = 471 and 479 um and VSS points at
+x = 451 um, past the east edge of the 444.8 um die, and bump rows at
+y = 17.9 and 67.9 um, centred on 42.9 um. ``flow/bumps.tcl`` now derives
+the bump map from the die of the database that it reads: two rows 50 um
+apart about the middle of the die (37.9 um, rows at 12.9 and 62.9 um),
+VDD bumps from x = 25 um and VSS bumps from x = 50 um at a 50 um pitch
+while a whole pad fits, three points on each M9 strap of the rail under
+each 16 um pad. The floorplan of run F11 gives 18 VDD pads (108 points) and 16 VSS pads
+(96 points), all inside the die, the same file as committed; the
+check fails on a point outside the die or a pad over no strap of its
+rail (``FLW-0944``, ``FLW-0945``).
+
+3 Tree step: leaf spans (runs C5 and C6)
+========================================
+
+Runs C5 and C6 ran the tree step on the placement of commit 2b7602d (the
+same netlist and placement as F11's). The tree builder's leaves over
+45 um, as C6 read them before the split (``FLW-0960``; the register
+counts include the tree builder's dummy loads):
+
+.. table:: Leaves over 45 um, as the tree builder made them
+
+   ====================================================  =========  ========  ===============================
+   Leaf                                                  Registers  Span um   Split into (span um)
+   ====================================================  =========  ========  ===============================
+   ``clknet_leaf_26_u_srs_ingest.gclk``                  19         162.6     5 (10.0, 5.5, 0.0, 0.0, 2.3)
+   ``clknet_leaf_9_u_cov_update.g_mac[0].u_cmac.clk``    16         74.7      4 (11.7, 7.7, 1.1, 7.3)
+   ``clknet_leaf_8_u_cov_update.g_mac[0].u_cmac.clk``    11         64.6      3 (2.1, 10.2, 7.9)
+   ``clknet_leaf_86_u_solver.fac.clk``                   16         63.8      2 (33.0, 13.8)
+   ``clknet_leaf_11_u_ctrl.gclk``                        16         60.3      5 (13.7, 2.5, 0.3, 0.0, 0.0)
+   ``clknet_leaf_70_u_cov_update.g_mac[0].u_cmac.clk``   20         52.7      3 (42.7, 4.4, 6.0)
+   ``clknet_leaf_16_u_history.gclk``                     17         48.2      3 (6.5, 3.6, 42.3)
+   ``clknet_leaf_115_u_cov_update.g_mac[0].u_cmac.clk``  17         47.3      2 (4.6, 44.0)
+   ====================================================  =========  ========  ===============================
+
+Spans are half perimeters of the box of a leaf's registers. The ingest
+leaf is the one of F8 and F9 (158 um there). The first form of the split
+(C5, stopped) also split trunk and delay-chain nets that clock two or
+three registers directly (``delaynet_*``, ``clknet_1_*_clk_trunk``), which
+would have changed the balance of whole subtrees; the second (C5, run to
+its end) left out every net with a buffer, inverter or gate among its
+loads, and so also the leaves with one of the tree builder's dummy loads
+(widest left: 60.3 um, ``u_ctrl``). The committed form (C6) counts the
+dummy loads as loads, and splits 8 leaves with 19 buffers. Its tree
+report after the step (``cts_leaf_spans.rpt``):
+
+.. table:: Widest leaf of each tree after the tree step, run C6
+
+   ===============================  ======  =====================================================  ====  =======
+   Tree                             Leaves  Widest leaf                                            Regs  Span um
+   ===============================  ======  =====================================================  ====  =======
+   ``u_cov_update`` gate            137     ``clknet_leaf_115_u_cov_update.g_mac[0].u_cmac.clk``   9     44.0
+   ``u_history`` gate               31      ``clknet_leaf_16_u_history.gclk_split_2``              5     42.3
+   ``u_srs_ingest`` gate            32      ``clknet_leaf_18_u_srs_ingest.gclk``                   33    39.9
+   ``u_weight_store`` gate          29      ``clknet_leaf_8_u_weight_store.gclk``                  19    37.7
+   ``u_solver`` gate                108     ``clknet_leaf_22_u_solver.fac.clk``                    15    36.4
+   ``u_ctrl`` gate                  17      ``clknet_leaf_10_u_ctrl.gclk``                         13    35.4
+   ``u_cov_store`` gate             39      ``clknet_leaf_17_u_cov_store.cov0.clk``                12    26.4
+   ``u_predictor`` gate             67      ``clknet_leaf_61_u_predictor.gclk``                    14    24.9
+   ``clk`` (free)                   24      ``clknet_1_0__leaf_clk_free_leaf_9``                   9     10.6
+   ``axil_clk``                     8       ``clknet_3_5__leaf_axil_clk_trunk``                    16    8.2
+   ===============================  ======  =====================================================  ====  =======
+
+At the end of the tree step (placement parasitics, slow corner) C5 and C6
+both read -5.1 ps of setup and -10.6 ps of hold (the hold repair stopped
+on ``u_srs_ingest.srs_tready``, RSZ-0064); R9's tree step had ended at
+-18.5 ps of setup.
+
+4 Shift mode with scan_en free (run E3)
+=======================================
+
+``signoff run --early`` on the global placement of commit 2b7602d with
+the shift mode's ``scan_en`` free passed lock, sdc, constrained,
+exceptions and taps (SIGNOFF PARTIAL, 5 passed), with 46,360 timed
+endpoints and one exception; the same placement with ``scan_en`` held at
+1 gave 37,518 and two. The 8,842 more endpoints are the SE pins of the
+8,834 scan flip-flops and the test enables of the 8 clock gates
+(``scripts/scan_en_paths.tcl`` counts them on the ``scan_en`` tree).
+The recorded figures of ``runs/signoff.csv`` (37,566 endpoints, two
+exceptions) therefore move, and the ``record`` check of the first full run
+with this mode fails on them until they are renewed from that run: a
+routed database is needed for that (``signoff run --only
+constrained,exceptions --record`` on the tree step's database stopped on
+"extraction found no routed net"), and none existed on this machine
+before F11.
