@@ -11,7 +11,7 @@ RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 .PHONY: all ci test model cases lint xcheck bench mutants signoff-ci early signoff picture
-.PHONY: clock_check scan_shift vt_final vt_leakage scan_en_paths own_checks handoff
+.PHONY: clock_check scan_shift vt_final vt_leakage scan_en_paths pin_table own_checks handoff
 
 all: place
 
@@ -114,6 +114,11 @@ vt_leakage:
 	    $(FLOW_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(FLOW_ROOT)/scripts/vt_leakage.tcl RUN_LOG_NAME_STEM=leakage_$${odb}_$$corner || exit 1; \
 	done; done
 	cat $(FLOW_REPORTS)/leakage_*.txt
+
+# The pin table of the integration notes (doc/pins.rst, a generated file)
+# from the final database.
+pin_table:
+	PIN_ODB=$(abspath $(FINAL_ODB)) PIN_OUT=doc/pins.rst openroad -no_splash -exit scripts/pin_table.tcl
 
 # Each check runs, and the target fails at the end if any of them failed.
 own_checks:
