@@ -2,18 +2,41 @@
 Noctule-WCP integration notes
 ================================
 
+These notes describe the block for chip integration. The block is not
+signed off yet (section 11), and no release has been made; the views of
+section 9 are written by ``make signoff`` from the database that sign-off
+judged. Every figure that rests on the SRAM views is an estimate: their
+timing is typical-only (0.7 V) and derated by 10%, their layout is an
+abstract, and their power is the specification's estimate.
+
 1 Block
 =======
 
 ``noctule_wcp`` is one flat block on ASAP7 for the strip between the channel
-estimator and the precoder. Its core is 443.0 x 73.7 um. SRS input comes
-in on the north long edge, requests and predictions leave on the south long
-edge, and AXI4-Lite, clocks, resets and scan sit on the west short edge.
-Signals use M1 to M7. M8 and M9 carry power, and the block's supply pins
-(VDD, VSS) are its M9 straps. The ports, registers and reset behaviour are
-given in the interface specification, and the design in the specification.
+estimator and the precoder. Its die is 444.802 x 75.815 um (33,723 um2) and
+its core 443.0 x 73.7 um. SRS input comes in on the north long edge,
+requests and predictions leave on the south long edge, and AXI4-Lite,
+clocks, resets and scan sit on the west short edge. Signals use M1 to M7.
+M8 and M9 carry power, and the block's supply pins (VDD, VSS) are its M9
+straps, 1.6 um wide, running north to south at 8 um pitch per rail. The
+ports, registers and reset behaviour are given in the interface
+specification, and the design in the specification.
 
-2 Clocks
+2 Pins
+======
+
+``make pin_table`` writes the pin table (``doc/pins.rst``) from the final
+database: for each port or bus its edge, its layer, the span of its pins
+along the edge (x from the west die edge on the north and south edges, y
+from the south die edge on the west edge) and its pin count. The table is
+not committed until a database is signed off. On the placement of run F11
+(commit 4b848f8), the SRS bus sits on M5 of the north edge at x = 237 to
+250 um, the request and prediction ports on M5 of the south edge (the
+prediction data at x = 87 to 99 um, the rest at x = 243 to 248 um), and
+the AXI4-Lite port, both clocks, both resets and scan on M4 of the west
+edge at y = 56 to 75 um.
+
+3 Clocks
 ========
 
 The block has two clock inputs, which must come from one source.
@@ -37,17 +60,19 @@ MHz. Setup uncertainty is 28 ps and hold uncertainty 8 ps. Inside the block,
 ``axil_clk`` is carried alongside the ``clk`` trunk so that the two insertion
 delays match at the registers that cross between them.
 
-3 Resets
+4 Resets
 ========
 
-Each reset is synchronous to its clock and active low. ``rst_n`` must
-be held for at least 4 ``clk`` cycles and ``axil_rst_n`` for at least 2
-``axil_clk`` cycles. Either may be asserted alone. A core reset cuts a
-prediction in progress without ``tlast``, so the precoder must discard a
-partial prediction or be reset with the core. The AXI4-Lite master must be
-reset with ``axil_rst_n``.
+Each reset is synchronous to its clock and active low. ``rst_n`` must be
+held for at least 4 ``clk`` cycles and ``axil_rst_n`` for at least 2
+``axil_clk`` cycles (interface specification, section 7.1). Either may be
+asserted alone or both together, in either order, at any time; no order is
+required at power-up, but both must be asserted once before the first
+transfer. A core reset cuts a prediction in progress without ``tlast``, so
+the precoder must discard a partial prediction or be reset with the core.
+The AXI4-Lite master must be reset with ``axil_rst_n``.
 
-4 Port budgets
+5 Port budgets
 ==============
 
 Port budgets are external delays, counted from the mean clock arrival at the
@@ -70,82 +95,148 @@ port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
 | all ports (shift)            |       | both         | 3 ns        | 3 ns         |
 +------------------------------+-------+--------------+-------------+--------------+
 
-5 Power
-=======
+The minimum input and output delays are 0 in both modes.
 
-5.1 Estimate
+6 Scan and the shift mode
+=========================
+
+Scan is full, with eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
+each inside one clock domain: chain 0 holds the 103 flip-flops on
+``axil_clk``, and chains 1 to 7 hold 1,247 or 1,248 flip-flops each on
+``clk`` (8,834 in all). ASAP7's scan
+flip-flop has only QN, so each chain inverts an odd or even number of times
+(``build/flow/results/asap7/noctule_wcp/base/scan_chains.txt`` lists every
+stage). In the shift mode both clocks run at 10 ns and ``scan_en`` is timed
+as a port of ``clk`` with 3.0 ns of input budget to the SE pin of each of
+the 8,834 scan flip-flops and to the test enable of each of the 8 clock
+gates. ``func`` holds ``scan_en`` at 0; the chip must hold it
+at 0 outside test. ``make scan_en_paths`` reports the worst ``scan_en``
+paths of the shift mode on the extraction that sign-off judged.
+
+7 Power and drop
+================
+
+7.1 Power
+---------
+
+The power of the block on the bench's workload has not yet been judged at
+sign-off. The plan is about 86.5 mW at the typical corner, 36.5 mW of it
+in the SRAMs (each ``fakeram_256x64`` at 3.5 mW and the
+``fakeram7_64x256`` at 5 mW, the specification's estimates) and about
+50 mW in the logic. These figures are estimates.
+
+7.2 Bump map
 ------------
 
-The power estimate is about 86.5 mW at the typical corner, 36.5 mW of it in
-the SRAMs and about 50 mW in the logic, which is about 3.3 W/mm2 over the
-core. Each ``fakeram_256x64`` is taken at 3.5 mW and the
-``fakeram7_64x256`` at 5 mW. These figures are estimates.
-
-5.2 Bump map
-------------
-
-The block's IR budget rests on the following bump map, which is an
-assumption. The chip must provide these bumps, or the block's grid must be
-checked again against the chip's map.
+The drop figures rest on the following bump map, which is an assumption.
+The chip must provide these bumps, or the block's drop must be judged again
+against the chip's map. ``flow/bumps.tcl`` derives the map from the die, and
+``signoff/noctule_wcp.power.toml`` lists the feed points that sign-off reads
+(written by ``make power_sources`` and checked against the floorplan by
+``make power_sources_check``).
 
 +-----------+-----------------------------------------------------------------------+
 | Item      | Assumption                                                            |
 +===========+=======================================================================+
 | Rows      | two rows along the strip, 50 um apart and symmetric about the middle  |
-|           | of the core                                                           |
+|           | of the die, at y = 12.9 and 62.9 um                                   |
 +-----------+-----------------------------------------------------------------------+
 | Pitch     | each rail's bumps are 50 um apart along a row, and the VSS bumps sit  |
 |           | 25 um east of the VDD bumps                                           |
 +-----------+-----------------------------------------------------------------------+
 | Positions | VDD at x = 25 + 50k um and VSS at x = 50 + 50k um from the west die   |
-|           | edge, as far as the core reaches; ``signoff/noctule_wcp.power.toml``  |
-|           | lists the feed points of the current floorplan                        |
+|           | edge, while a whole 16 um pad fits on the die                         |
 +-----------+-----------------------------------------------------------------------+
-| Count     | 18 VDD and 16 VSS bumps on the 443 um core                            |
+| Count     | 18 VDD and 16 VSS bumps, each feeding the two M9 straps of its rail   |
+|           | under it                                                              |
 +-----------+-----------------------------------------------------------------------+
-| Pads      | 16 x 16 um, each landing on the M9 straps of its own rail             |
+| Pads      | 16 x 16 um                                                            |
 +-----------+-----------------------------------------------------------------------+
 
-5.3 IR share
-------------
+7.3 Drop
+--------
 
-Static IR drop inside the block is held to 3% of the supply per rail, which
-is 21 mV at 0.7 V, from the bump pads on the M9 straps to the cell pins. The
-drop of the chip's supply network up to those pads adds to it. Whatever total
-the chip allows, 21 mV of it per rail is spent inside the block, and the
-chip keeps the rest for its supply network.
+The drop has not yet been judged at sign-off. On the floorplan grid, with
+the planned power spread over the cells, the flow's own analysis read
+0.80% on VDD and 0.84% on VSS (``make ir_floorplan``, an estimate).
 
-6 Hand-off views
+Static drop inside the block is held to 3% of the supply per rail, from the
+bump pads on the M9 straps to the cell pins. The drop of the chip's supply
+network up to those pads adds to it.
+
+8 Threshold voltages
+====================
+
+Synthesis and repair choose among LVT, RVT and SLVT cells, with SLVT at
+most 32% of cells at every stage; flip-flops and clock buffers are LVT.
+After routing, the recovery stage returns cells to RVT by slack on a
+fresh extraction, keeping 15 ps of setup. The last measured mix after
+recovery (run F9, commit 7b27da1) is 71.0% RVT and 12.7% SLVT of the
+cells, against at least 35% RVT and at most 32% SLVT.
+
+9 Hand-off views
 ================
 
-The hand-off will hold the views below, built from the signed-off database.
-None of them exists yet.
+``make signoff`` writes the views into ``build/handoff`` from the database,
+the netlist and the extraction that sign-off judged, after the sign-off
+command; a view that fails to write fails the target. They are not
+committed.
 
-+---------+------------------------------------------------------------+
-| View    | Contents                                                   |
-+=========+============================================================+
-| GDS     | layout of the block                                        |
-+---------+------------------------------------------------------------+
-| LEF     | abstract with pins, obstructions and the M9 supply straps  |
-+---------+------------------------------------------------------------+
-| Liberty | timing model, one file per corner, each written in its own |
-|         | session                                                    |
-+---------+------------------------------------------------------------+
-| Netlist | final Verilog netlist                                      |
-+---------+------------------------------------------------------------+
-| SPEF    | extracted parasitics per corner                            |
-+---------+------------------------------------------------------------+
-| SDC     | constraints, one set per mode (``func``, ``shift``)        |
-+---------+------------------------------------------------------------+
++------------------------------+-----------------+---------+-------------------------------------------+
+| View                         | Corner          | Mode    | Written by                                |
++==============================+=================+=========+===========================================+
+| ``noctule_wcp.gds``          | n/a             | n/a     | the flow's final stage (``6_final.gds``,  |
+|                              |                 |         | SRAM abstracts merged as the flow merges  |
+|                              |                 |         | them), copied by ``make handoff``         |
++------------------------------+-----------------+---------+-------------------------------------------+
+| ``noctule_wcp.lef``          | n/a             | n/a     | ``write_abstract_lef                      |
+|                              |                 |         | -bloat_occupied_layers``                  |
+|                              |                 |         | (``flow/handoff_view.tcl``): outline,     |
+|                              |                 |         | signal pins on their edges and layers,    |
+|                              |                 |         | supply pins on M9, obstructions on M1 to  |
+|                              |                 |         | M9                                        |
++------------------------------+-----------------+---------+-------------------------------------------+
+| ``noctule_wcp_slow.lib``,    | SS, TT, FF, one | ``func``| ``write_timing_model``                    |
+| ``noctule_wcp_typical.lib``, | session each    |         | (``flow/handoff_view.tcl``), from the     |
+| ``noctule_wcp_fast.lib``     |                 |         | functional constraints without            |
+|                              |                 |         | ``set_driving_cell``, clock source        |
+|                              |                 |         | latency 0                                 |
++------------------------------+-----------------+---------+-------------------------------------------+
+| ``noctule_wcp.v``,           | n/a             | n/a     | ``write_verilog`` and ``write_verilog     |
+| ``noctule_wcp_pg.v``         |                 |         | -include_pwr_gnd`` on the final database  |
++------------------------------+-----------------+---------+-------------------------------------------+
+| ``noctule_wcp_SS.spef``,     | SS, TT, FF      | n/a     | sign-off's own extraction                 |
+| ``noctule_wcp_TT.spef``,     |                 |         | (``build/signoff/full/parasitics``),      |
+| ``noctule_wcp_FF.spef``      |                 |         | copied by ``make handoff``                |
++------------------------------+-----------------+---------+-------------------------------------------+
+| ``sdc/func.sdc``,            | all             | both    | the committed constraints; ``func.sdc``   |
+| ``sdc/noctule_wcp.sdc``,     |                 |         | sources ``noctule_wcp.sdc`` beside it     |
+| ``sdc/shift.sdc``            |                 |         |                                           |
++------------------------------+-----------------+---------+-------------------------------------------+
 
-7 Estimates
-===========
+10 Limits of the timing model
+=============================
 
-The SRAMs are ``fakeram`` macros with abstract layouts and typical-only
-timing at 0.7 V. The block times them with a 10% derate, which gives 240 ps
-of clock-to-output for their 218 ps, and takes their power from the figures
-above. All timing, area and power figures that rest on them are estimates,
-and a production SRAM of another outline, pin edge or timing will change the
-floorplan and the budgets. The macros are placed upright, as a FinFET process
-requires, and a production SRAM must allow the same orientations. Cell counts
-are estimates until the first synthesis.
+* The Liberty views are of the functional mode only; the shift mode is
+  timed inside the block, and the chip times ``scan_*`` at 10 ns against
+  the budgets of section 5.
+* Each view carries the delays of one corner; the SRAMs inside are timed by
+  their typical-only views at every corner, derated by 10%, so the views'
+  arcs through them are estimates.
+* The clock latency inside the block is part of each arc (source latency
+  0); the chip's tree must allow for the block's insertion delay
+  (section 3), and the block's registers on port paths lie within 5% of the
+  period of their mean arrival.
+* ``write_timing_model`` models the boundary paths only; paths inside the
+  block are signed off here and are not in the views.
+
+11 Estimates and what is not signed off
+=======================================
+
+* The block is not signed off; the open items are listed in the README
+  and in ``signoff/pending`` at the time of each run.
+* All timing through the SRAMs, their layout (abstracts) and their power
+  are estimates (typical-only views, 10% derate).
+* The bump map of section 7.2 is an assumption.
+* Flat timing of the block inside the chip is not judged here; hold inside
+  a block has been seen a few picoseconds worse in flat timing than alone.

@@ -125,3 +125,33 @@ routed database is needed for that (``signoff run --only
 constrained,exceptions --record`` on the tree step's database stopped on
 "extraction found no routed net"), and none existed on this machine
 before F11.
+
+5 Run F11: make signoff in a clean clone
+========================================
+
+``make signoff`` in a clean clone of commit 4b848f8 in ``/work``, beside
+the locked limits, with an empty build folder (a link to a new folder under
+``/var/cache``) and an empty HOME, at the flow's 8 threads, started at
+03:54. The tree step gave C6's figures and tree report to the digit.
+
+.. table:: Run F11, stages
+
+   ==============================  ==================  ============================================
+   Stage                           Time                Figures
+   ==============================  ==================  ============================================
+   Synthesis to placement          39 min              74,187 synthesized cells
+   Tree step                       11 min              setup -5.1 ps, hold -10.6 ps (placement
+                                                       parasitics); widest leaf 44.0 um; 19 leaf
+                                                       buffers
+   Global route and repair         31 min              start -301.7 ps; 1,144 hold buffers; after
+                                                       the incremental second route setup
+                                                       -17.6 ps, hold -2.5 ps
+   Detailed route                  1 h 43 min, 27 GB   0 violations after the 6th iteration
+   Routed block, ECO extraction    n/a                 setup -49.4 ps, hold -39.9 ps; free-clock
+                                                       port registers up to 72.1 ps from the mean,
+                                                       38.7 ps after the ECO's clock step
+   ==============================  ==================  ============================================
+
+Stages ran about twice as long as in F8 on the earlier machine (detailed
+routing 1 h 43 min against 49 min 45 s), and the CI run ``ci6`` ran beside
+its synthesis and placement.
