@@ -155,3 +155,30 @@ the locked limits, with an empty build folder (a link to a new folder under
 Stages ran about twice as long as in F8 on the earlier machine (detailed
 routing 1 h 43 min against 49 min 45 s), and the CI run ``ci6`` ran beside
 its synthesis and placement.
+
+6 Hand-off and scan_en scripts on F11's routed block
+====================================================
+
+While F11's ECO stage ran, ``flow/handoff_view.tcl`` and
+``scripts/scan_en_paths.tcl`` were tried at the FF corner on a copy of
+F11's routed block (``5_3_fillcell.odb``, before the ECO) with the ECO
+stage's extraction of it (``5_route.spef``), in a scratch folder. These
+are trials of the scripts, not figures of record: the views and paths of
+record come from the database and the extraction that sign-off judges.
+
+* ``handoff_view.tcl`` wrote ``noctule_wcp_fast.lib`` (315 kB) in 4
+  minutes; ``report_parasitic_annotation`` found 452 unannotated drivers,
+  the drivers without a load that the Vt recovery also leaves out. At FF,
+  ``srs_tvalid`` reads a hold constraint of 336 to 354 ps and a setup
+  constraint of -311 to -318 ps against ``clk``: the clock's insertion
+  inside the block is part of each arc. The supply pins appear in the view
+  as input pins of no capacitance. The abstract and netlists were written
+  at SS by a copy of the script without the extraction, on the placement
+  of C5 (a 79 kB LEF with VDD and VSS pins on the M9 straps and
+  obstructions on M1 to M9, and both netlists).
+* ``scan_en_paths.tcl`` found ``scan_en`` reaching 8,834 SE pins of
+  ``SDFHx1`` and 8 test enables of ``ICGx2``. In the shift mode at FF the
+  worst setup paths from ``scan_en`` had 6,053.5 ps of slack (``clk``,
+  ``u_solver.fac.rdata[18]``) and 6,606.4 ps (``axil_clk``), and the worst
+  hold paths 20.5 ps (``clk``, ``u_solver.ws_wdata[240]``) and 39.3 ps
+  (``axil_clk``, ``u_ctrl.u_regs.s_axil_arready``), before the ECO.
