@@ -46,7 +46,7 @@ The block is **not signed off**: no run has given SIGNOFF PASS.
   locked entry named a macro that the layout does not have; renewed),
   `scan_en` paths at sign-off (first timed by F11), the record figures
   that the shift mode moves (timed endpoints and exceptions, section 4 of
-  `runs/route_seventh.rst`), the hand-off views of a signed-off database,
+  `runs/route_seventh.rst`; the one row of `signoff/pending`), the hand-off views of a signed-off database,
   and release 1.0, which waits for SIGNOFF PASS.
 
 ## Targets and results
