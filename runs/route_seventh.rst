@@ -182,3 +182,22 @@ record come from the database and the extraction that sign-off judges.
   ``u_solver.fac.rdata[18]``) and 6,606.4 ps (``axil_clk``), and the worst
   hold paths 20.5 ps (``clk``, ``u_solver.ws_wdata[240]``) and 39.3 ps
   (``axil_clk``, ``u_ctrl.u_regs.s_axil_arready``), before the ECO.
+
+7 Run F11: ECO stage (read while it ran)
+========================================
+
+First pass, on the routed block's extraction: ``ECO kept: setup 12.8 ps
+(from -49.4), hold 3.5 ps (from -39.8)`` (``FLW-0985``), with 0 routing
+violations. Its clock step took three delay buffers out above late port
+registers (``FLW-0987``), which brought the free-clock port registers from
+72.0 ps to 38.7 ps from the mean.
+
+Second pass, on the first pass's extraction: the clock step read the port
+registers up to 39.3 ps from the mean, and then its step for "the other
+leaves" added one delay buffer after which they read up to 60.7 ps, over
+the window of 47.05 ps (``FLW-0972``). This is a fault of
+``flow/eco_clock.tcl``: a step whose buffer widens the spread is kept
+instead of undone. Unless a later step mends it, F11's ``clocks`` check
+will fail on port skew. The fix (undo a buffer that widens the spread of
+the port registers) is not yet written. When this section was written the
+second pass was routing (setup +15.3 ps, hold +12.0 ps on its estimates).

@@ -31,9 +31,13 @@ The block is **not signed off**: no run has given SIGNOFF PASS.
   feed points written from the floorplan, leaves split in the tree step
   (widest leaf 44.0 um, from 162.6), `scan_en` timed in the shift mode,
   hand-off views inside `make signoff`. When this was committed it had
-  routed the block with no violation and was in its ECO stage
-  (`runs/route_seventh.rst` section 5); its sign-off verdict is not known
-  here.
+  routed the block with no violation, its first ECO pass had been kept
+  (setup +12.8 ps, hold +3.5 ps on a fresh extraction), and its second
+  pass was routing (`runs/route_seventh.rst` sections 5 and 7); its
+  sign-off verdict is not known here. The second pass's clock step left
+  the free-clock port registers up to 60.7 ps from their mean (window
+  47.05 ps), a fault of `flow/eco_clock.tcl` that is not yet mended, so
+  F11's port skew is expected to fail.
 - Closed: the specification, the bit-exact model, the RTL (frozen, with one
   later change for timing, `runs/rtl_freeze.rst`), the bench with coverage
   and mutants (also in CI), the size check, floorplan, grid, placement,
