@@ -131,6 +131,12 @@ set crossing [crossing_registers]
 lassign [port_spread $ports] mean spread count
 utl::info FLW 972 [format "Routed tree: clk mean %.1f ps, %d port registers up to %.1f ps from it." $mean $count $spread]
 
+# The ECO's verdict (eco_route.tcl) measures the spread again on the
+# fresh extraction of its result, since the arrivals read after the steps
+# below rest on estimates.
+set ::eco_ports     $ports
+set ::eco_spread_in $spread
+
 # ==================================================================
 # Free-clock leaves
 # ==================================================================

@@ -280,8 +280,10 @@ write_db $results/5_route_eco.odb
 
 # The database is written, so extraction may now drop the router's
 # patches in memory. The ECO stands only if setup and hold on a fresh
-# extraction are no worse than on the routed block it started from;
-# otherwise the stage keeps that block (flow.mk reads the verdict).
+# extraction are no worse than on the routed block it started from, and
+# its port registers' spread is within the window or no wider than
+# before; otherwise the stage keeps that block (flow.mk reads the
+# verdict).
 source $::env(NOCTULE_FLOW)/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -289,12 +291,34 @@ write_spef $results/5_route_eco.spef
 read_spef $results/5_route_eco.spef
 set setup_out [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_out  [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+# The port registers' spread about the clk mean, on the same extraction.
+# In run F11 the second pass's clock step read 60.7 ps after adding one
+# delay buffer (window 47.05 ps), on arrivals that rest on estimates. A
+# result whose spread passes the window, and is wider than at the start,
+# is not kept.
+lassign [port_spread $::eco_ports] mean spread_out count
+set window_ps [expr {0.05 * 1e12 * [[sta::find_clock clk] period]}]
+set spread_ok [expr {$spread_out <= max($window_ps, $::eco_spread_in)}]
+utl::info FLW 989 [format "Port registers up to %.1f ps from the clk mean (from %.1f, window %.2f)." \
+  $spread_out $::eco_spread_in $window_ps]
+
 set verdict [open $results/eco_verdict.txt w]
-if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in)} {
+if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in) && $spread_ok} {
   puts $verdict "kept"
   utl::info FLW 985 [format "ECO kept: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f)." $setup_out $setup_in $hold_out $hold_in]
 } else {
   puts $verdict "rejected"
-  utl::warn FLW 986 [format "ECO rejected: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f); the routed block stays." $setup_out $setup_in $hold_out $hold_in]
+  utl::warn FLW 986 [format "ECO rejected: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f), port spread %.1f ps; the routed block stays." $setup_out $setup_in $hold_out $hold_in $spread_out]
 }
 close $verdict
+
+# A second pass (flow.mk) runs on this result only where its margin is
+# thin. Sign-off read hold 1.3 and 1.7 ps below the ECO's own extraction
+# in runs F9 and F8 (setup within 0.4 ps), and 6.6 ps above it in run
+# F11 (3.5 ps here, 4.7 ps after the Vt recovery, 10.1 ps at FF in
+# sign-off); a margin of 3 ps on both covers the worst of these. Each
+# pass costs about an hour of detailed routing.
+set margin [open $results/eco_margin.txt w]
+puts $margin [expr {$setup_out < 3.0 || $hold_out < 3.0 ? "thin" : "enough"}]
+close $margin

@@ -50,6 +50,10 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
+# A recipe that fails part way leaves no result that looks up to date
+# (the ECO stage writes 5_route_pre_eco before it reads its verdicts).
+.DELETE_ON_ERROR:
+
 .PHONY: synth floorplan place_global place cts global_route route eco vt_recover final
 .PHONY: ir_floorplan power_sources power_sources_check power_sources_update floorplan_check place_report clean_flow
 
@@ -84,10 +88,12 @@ route:
 # whether the ECO has run on the current route. 5_route becomes the ECO's
 # result only if eco_route.tcl judged it no worse than the routed block.
 # A kept result goes through the ECO a second time, on the first pass's
-# own extraction: in run F8 the first pass read +15.1 ps of setup on its
-# estimates and -20.9 ps once routed and extracted, on two endpoints.
+# own extraction, where that extraction leaves setup or hold under 3 ps
+# (eco_margin.txt, written by eco_route.tcl): in run F8 the first pass
+# read +15.1 ps of setup on its estimates and -20.9 ps once routed and
+# extracted, on two endpoints.
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_clock.tcl
-	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt
+	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt $(FLOW_RESULTS)/eco_margin.txt
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
@@ -98,6 +104,9 @@ $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR
 	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
 	  cp $(FLOW_RESULTS)/5_route_eco.spef $(FLOW_RESULTS)/5_route_pass1.spef; \
 	  mv $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt; \
+	  margin=$$(cat $(FLOW_RESULTS)/eco_margin.txt) && \
+	  if [ "$$margin" = enough ]; then echo "ECO second pass not needed: setup and hold at 3 ps or more"; exit 0; \
+	  elif [ "$$margin" != thin ]; then echo "ECO margin unreadable: $$margin" >&2; exit 1; fi; \
 	  env ECO_SPEF=$(FLOW_RESULTS)/5_route_pass1.spef ECO_PASS=2 \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_2 || exit 1; \
 	  verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO second pass $$verdict" && \
