@@ -195,9 +195,147 @@ registers (``FLW-0987``), which brought the free-clock port registers from
 Second pass, on the first pass's extraction: the clock step read the port
 registers up to 39.3 ps from the mean, and then its step for "the other
 leaves" added one delay buffer after which they read up to 60.7 ps, over
-the window of 47.05 ps (``FLW-0972``). This is a fault of
-``flow/eco_clock.tcl``: a step whose buffer widens the spread is kept
-instead of undone. Unless a later step mends it, F11's ``clocks`` check
-will fail on port skew. The fix (undo a buffer that widens the spread of
-the port registers) is not yet written. When this section was written the
-second pass was routing (setup +15.3 ps, hold +12.0 ps on its estimates).
+the window of 47.05 ps (``FLW-0972``). This section first took that for a
+fault of ``flow/eco_clock.tcl``; section 8 shows that the reading lost the
+feed wire's delay and was not the arrival that routing would give. When
+this section was written the second pass was routing (setup +15.3 ps,
+hold +12.0 ps on its estimates); the session's end stopped it (section 9).
+8 The second pass's clock step, read again
+==========================================
+
+Section 7 called the 60.7 ps after the second pass's step for "the other
+leaves" a fault of ``flow/eco_clock.tcl``. A probe repeated the clock step
+on F11's first-pass database and extraction (``5_route.odb``,
+``5_route_pass1.spef``) and printed the port registers more than 36 ps
+from the mean and the pins of the changed leaf, before and after the step:
+
+.. code-block:: text
+
+   before u_solver.u_cmac.u_mul_re.product[35]$_DFF_P_   656.2 (-39.3) leaf clknet_leaf_45_u_solver.fac.clk
+   before pin clkbuf_leaf_45_u_solver.fac.clk/A 607.8
+   before pin clkbuf_leaf_45_u_solver.fac.clk/Y 654.6
+   after  u_solver.u_cmac.u_mul_re.product[35]$_DFF_P_   634.6 (-60.7) leaf clknet_leaf_45_u_solver.fac.clk
+   after  pin eco9_clock_delay_buffer_1/A 578.7
+   after  pin eco9_clock_delay_buffer_1/Y 604.9
+   after  pin clkbuf_leaf_45_u_solver.fac.clk/A 604.9
+   after  pin clkbuf_leaf_45_u_solver.fac.clk/Y 633.0
+
+The new delay buffer's input reads 29.1 ps before the pin that it took
+over, because the feed net keeps its extraction, which has no node for the
+new pin, and so loses its wire delay there. The leaf buffer's own delay
+fell from 46.8 to 28.1 ps, since it is now driven through a short wire
+instead of the long feed wire. The first is an artifact of the reading,
+the second is real: once routed, the leaf should arrive about 29 ps later
+than it read, some 22 ps before the mean, inside the window. The step
+itself is sound; what was wrong is that the ECO judged its result only on
+setup and hold, and the clock step's last reading rests on estimates. The
+ECO's verdict (``eco_route.tcl``, ``FLW-0989``) now also measures the port
+registers' spread on the fresh extraction of its routed result, and does
+not keep a result whose spread passes the window and is wider than at its
+start.
+
+9 Run F11: resumed without the second pass, and its sign-off
+============================================================
+
+The session that ran F11 ended while the ECO's second pass was in detailed
+routing, which stopped it. ``make signoff`` was then run again in the same
+clone and build folder (commit 4b848f8, empty HOME). The ECO stage's
+target had been written before the second pass began, so make took the
+stage as built, and the run went on from the first pass's result, which
+``5_route.odb`` held: Vt recovery, the final stage, sign-off, the hand-off
+views and the own checks. That is what the ECO stage of commit 80b0c82
+does by rule, since the first pass left 12.8 ps of setup and 3.5 ps of
+hold, both at 3 ps or more. F11 is therefore a clean-checkout run of the
+block up to detailed routing, resumed once; it is not the clean run of
+record, which is F12.
+
+Vt recovery (``vt_recover.tcl`` on the flow's extraction of the filled
+block, ``FLW-0965`` to ``FLW-0969``; shares from ``scripts/vt_share.tcl``
+on ``6_1_fill`` and ``6_final``; leakage from ``make vt_leakage``):
+
+.. code-block:: text
+
+   Figure                 before (6_1_fill)   after (6_final)
+   RVT                    55,573  69.1%       60,301  75.0%
+   LVT                    14,627  18.2%       11,544  14.4%
+   SLVT                   10,178  12.7%        8,533  10.6%
+   cells                  80,378              80,378
+   setup at SS            +12.8 ps            +12.8 ps   (flow's extraction)
+   hold                   +2.5 ps             +4.7 ps    (flow's extraction)
+   leakage at TT          1.4166 mW           1.4003 mW  (cells 0.1276 -> 0.1113, SRAMs 1.2890)
+   leakage at SS          2.2154 mW           2.1081 mW  (cells 0.9264 -> 0.8191, SRAMs 1.2890)
+
+The recovery swapped 4,728 cells back to RVT in rounds at 400, 200 and
+120 ps of slack, and undid its rounds at 80 and 50 ps, whose swaps took
+setup 0.2 ps below the floor that it keeps, the 12.8 ps that it started
+from. The cells' leakage fell by 13% at TT and 12% at SS; the SRAMs'
+1.289 mW, which the recovery cannot touch, is most of the total.
+
+Sign-off (``signoff run``, 1.6d, ``build/signoff/full``): SIGNOFF FAIL
+with 28 checks passed, one failed, five not applicable. The one failure
+was ``record``: ``runs/signoff.csv`` still held the figures of the old
+shift mode (37,566 timed endpoints and 2 exceptions, against 46,360 and
+1) and had no ``power_mw``. A second run with ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions
+--record`` on the same database wrote the file anew (commit 80b0c82).
+
+.. code-block:: text
+
+   setup/func/SS         pass  +12.794 ps  u_cov_update.op_y[112] -> u_cov_update.g_mac[3].u_cmac.im_rows[0][2]/D
+   hold/func/FF          pass  +10.138 ps  u_ctrl.u_seq.upd_depth[2] -> u_cov_update.depth_q[2]/D
+   hold/func/TT          pass  +20.714 ps   hold/func/SS  pass  +35.326 ps
+   setup/shift/SS        pass  4.9797 ns   scan_en -> u_solver.fac.rdata[18]/SE
+   port_skew/func/SS/clk pass  39.27 ps (at most 47.05), u_solver.u_cmac.u_mul_re.product[35] at 656.2 ps, mean 695.5
+   slew/func/TT (clock)  pass  33.49 ps (at most 60), 0 of 8,834 pins over
+   electrical            pass  0 pins over slew or capacitance at any corner; worst signal slew 305.4 ps at SS
+   power                 pass  59.97 mW on the workload at TT (clock 5.96, SRAMs 44.48, leakage 1.41), 100% of pins annotated
+   ir                    pass  VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV), at most 3%
+   drc, lvs, equiv, rtl, gatesim, crossings, routing, placement, grid, macros, goals  pass
+
+Worst paths of each mode (``scripts/worst_paths.py`` on the sign-off
+reports, setup at SS and hold at FF):
+
+.. code-block:: text
+
+   func setup at SS
+         +12.8 ps  u_cov_update.op_y[112]$_DFFE_PP_ -> u_cov_update.g_mac[3].u_cmac.im_rows[0][2]$_DFF_P_
+         +13.5 ps  u_cov_update.g_mac[0].u_cmac.im_rows[0][5]$_DFF_P_ -> u_cov_update.g_mac[0].u_cmac.p_im[28]$_DFF_P_
+         +13.7 ps  u_cov_update.g_mac[3].u_cmac.im_rows[2][18]$_DFF_P_ -> u_cov_update.g_mac[3].u_cmac.p_im[29]$_DFF_P_
+   func hold at FF
+         +10.1 ps  u_ctrl.u_seq.upd_depth[2]$_SDFFE_PN0P_ -> u_cov_update.depth_q[2]$_DFFE_PP_
+         +10.3 ps  u_solver.wr_re[0]$_DFFE_PP_ -> u_solver.fac.wdata_q[0]$_DFF_P_
+         +11.2 ps  u_predictor.hr_slot[1]$_DFFE_PP_ -> u_history.hist1.addr_q[0]$_DFF_P_
+   shift setup at SS
+       +4979.7 ps  scan_en -> u_solver.fac.rdata[12]$_DFFE_PP_ (SE)
+       +4979.7 ps  scan_en -> u_solver.fac.rdata[18]$_DFFE_PP_ (SE)
+       +4979.8 ps  scan_en -> u_solver.fac.rdata[13]$_DFFE_PP_ (SE)
+   shift hold at FF
+         (the same three paths as func hold at FF)
+
+The setup margin is the covariance update's complex multiply-accumulate
+(12.8 ps at SS); the hold margin is a handful of short register-to-register
+paths (10.1 ps at FF). The shift mode's setup is the ``scan_en`` tree at
+the 10 ns shift clock, with about 5 ns to spare.
+
+``make scan_en_paths`` on sign-off's extraction, worst path from
+``scan_en`` for each capturing clock:
+
+.. code-block:: text
+
+   corner  check  axil_clk                                clk
+   SS      setup  6,273.65 ps  u_ctrl.u_regs.write_wait_core  5,029.38 ps  u_solver.fac.rdata[18]
+   SS      hold      98.14 ps  u_ctrl.u_regs.s_axil_arready      62.18 ps  u_ctrl.drop_count[13]
+   FF      setup  6,563.26 ps  u_ctrl.u_regs.s_axil_rdata[3]  5,951.55 ps  u_solver.fac.rdata[18]
+   FF      hold      60.29 ps  u_ctrl.u_regs.s_axil_arready      30.00 ps  u_solver.ws_wdata[240]
+
+The script's setup figures lie 50 ps over sign-off's (5,029.4 against
+4,979.7 ps at SS on the same endpoint); the two read the shift mode's
+input budget of ``scan_en`` each in its own way, and sign-off's figure is
+the one of record.
+
+``make handoff`` wrote every view (HANDOFF PASS), and every own check
+passed on ``6_final``: four-state check, floorplan and scan, scan shift
+(8 chains, 8,834 stages, 1,448 shift cycles), clock check, Vt shares
+(RVT 75.0%, SLVT 10.6%). ``make pin_table`` on F11's final database wrote
+``doc/pins.rst`` unchanged, and the layout picture of the README is drawn
+from it (``make picture``).

@@ -11,77 +11,74 @@ and about 80,000 placed cells.
 
 ![Routed block](runs/layout.png)
 
-The routed, ECO-repaired and recovered block of run F9 (commit 7b27da1),
-443.0 x 73.7 um core: SRAM macros in black, flip-flops coloured by unit
-(predictor red, history magenta, ingest orange, update green, solver
-blue), other cells grey.
+The final block of run F11 (commit 4b848f8): routed, ECO-repaired and
+returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
+flip-flops coloured by unit (predictor red, history magenta, ingest
+orange, update green, solver blue), other cells grey.
 
 ## Status
 
-The block is **not signed off**: no run has given SIGNOFF PASS.
+The block is **not signed off**: no run has yet given SIGNOFF PASS.
 
-- The last full sign-off verdict is run F10's (commit 3a082de's ECO
-  scripts on F8's routed block): SIGNOFF OPEN, 24 checks passed, none
-  failed; open were clock-pin slew on one ingest leaf, and power, drop and
-  the prediction goal, which rested on locked limits that have since been
-  renewed. F10's build was lost with the machine that held it, so its other
-  figures were never read (`runs/route_sixth.rst`).
 - Run F11, `make signoff` in a clean clone of commit 4b848f8 with an empty
-  build folder and an empty HOME, carries every fix of this closure step:
-  feed points written from the floorplan, leaves split in the tree step
-  (widest leaf 44.0 um, from 162.6), `scan_en` timed in the shift mode,
-  hand-off views inside `make signoff`. When this was committed it had
-  routed the block with no violation, its first ECO pass had been kept
-  (setup +12.8 ps, hold +3.5 ps on a fresh extraction), and its second
-  pass was routing (`runs/route_seventh.rst` sections 5 and 7); its
-  sign-off verdict is not known here. The second pass's clock step left
-  the free-clock port registers up to 60.7 ps from their mean (window
-  47.05 ps), a fault of `flow/eco_clock.tcl` that is not yet mended, so
-  F11's port skew is expected to fail.
-- Closed: the specification, the bit-exact model, the RTL (frozen, with one
-  later change for timing, `runs/rtl_freeze.rst`), the bench with coverage
-  and mutants (also in CI), the size check, floorplan, grid, placement,
-  routing, DRC, LVS, equivalence, the proof against the RTL, the gate-level
-  bench, crossings, setup and hold at every mode and corner, port register
-  skew and signal slew (F9 and F10), the scan shift simulation, the own
-  clock check and the Vt shares (F9).
-- Open: clock-pin slew at sign-off (F9: 112.5 ps at TT on the ingest leaf;
-  the split is judged by F11), power and drop at sign-off (never run: the
-  locked entry named a macro that the layout does not have; renewed),
-  `scan_en` paths at sign-off (first timed by F11), the record figures
-  that the shift mode moves (timed endpoints and exceptions, section 4 of
-  `runs/route_seventh.rst`; the one row of `signoff/pending`), the hand-off views of a signed-off database,
-  and release 1.0, which waits for SIGNOFF PASS.
+  build folder and an empty HOME, routed with no violation; the end of a
+  session stopped its ECO's second pass, and the run was resumed in the
+  same build from the first pass's result, as the ECO stage of 80b0c82
+  does by rule. Its sign-off gave SIGNOFF FAIL with 28 checks passed and
+  one failed: `record`, because `runs/signoff.csv` held the figures of the
+  old shift mode. Setup, hold, clocks, slew, power, drop, DRC, LVS,
+  equivalence, the proof, the gate-level bench and the goals all passed;
+  the hand-off views were written and every own check passed
+  (`runs/route_seventh.rst` sections 8 and 9). The file of record figures
+  was renewed from F11 with `--record`, and `signoff/pending` is empty.
+- Run F12, `make signoff` in a clean clone of commit 80b0c82 beside the
+  lock, with an empty build folder and an empty HOME, is the run of
+  record. When this was committed it had routed the block and was in its
+  ECO stage; its verdict is not known here.
+- Closed, on F11's database: the specification, the bit-exact model, the
+  RTL (frozen, with one later change for timing, `runs/rtl_freeze.rst`),
+  the bench with coverage and mutants (also in CI), the size check,
+  floorplan, grid, placement, routing, DRC, LVS, equivalence, the proof
+  against the RTL, the gate-level bench, crossings, setup and hold in both
+  modes at every corner (`scan_en` timed in the shift mode), port register
+  skew, clock-pin and signal slew, power and drop on the workload, the
+  goals, the hand-off views, the scan shift simulation, the own clock check
+  and the Vt shares.
+- Open: SIGNOFF PASS from one clean-checkout run (F12), and release 1.0,
+  which waits for it.
 
 ## Targets and results
 
 Each figure names the run and the commit that produced it. Figures that rest
 on the typical-only SRAM views (their timing, their abstract layout, their
-power by the specification's estimates) are estimates.
+power by the specification's estimates) are estimates. F11's figures are
+sign-off's own on its final database.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +6.5 ps (sign-off, every path group) | F9, 7b27da1 |
-| Hold at SS, TT and FF | slack >= 0 | +8.8 ps at FF, +20.6 ps at TT, +25.3 ps at SS | F9, 7b27da1 |
-| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, ci6, 6a9d0fb |
-| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, ci6, 6a9d0fb |
-| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, ci6, 6a9d0fb |
-| Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,200 after routing, ECO and recovery | F9, 7b27da1 |
-| Synthesized cells (size check ceiling) | <= 96,000 | 74,187 synthesized (69,799 logic cells in F9's size check) | F11, 4b848f8; F9, 7b27da1 |
-| Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F11 floorplan, 4b848f8 |
-| SLVT share | <= 32% of cells | 12.7% after recovery | F9, 7b27da1 |
-| RVT share after recovery | >= 35% of cells | 71.0% | F9, 7b27da1 |
-| Port register skew | within 5% of the period of the mean | 25.1 ps of 47.05 ps in sign-off and in the own clock check | F9, 7b27da1 |
-| Clock-pin slew | <= 60 ps at TT | 112.5 ps on 14 pins of one ingest leaf of 158 um (open); that leaf is split in F11's tree step, widest leaf 44.0 um | F9, 7b27da1; F11, 4b848f8 |
-| Signal slew | <= 320 ps | 0 pins over the limit | F10, 3a082de |
-| Static IR drop per rail | <= 3% (21 mV) | not yet measured at sign-off; 0.80% VDD, 0.84% VSS on the floorplan grid with planned power (estimate) | ir_floorplan, 7bc6c64 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +12.8 ps in `func` (covariance update MAC); `shift` +4,979.7 ps at 10 ns (`scan_en` to SE) | F11, 4b848f8 |
+| Hold at SS, TT and FF | slack >= 0 | +10.1 ps at FF, +20.7 ps at TT, +35.3 ps at SS | F11, 4b848f8 |
+| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F11, 4b848f8 |
+| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F11, 4b848f8 |
+| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, F11, 4b848f8 |
+| Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F11, 4b848f8 |
+| Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F11, 4b848f8 |
+| Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F11, 4b848f8 |
+| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F11, 4b848f8 |
+| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F11, 4b848f8 |
+| Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F11, 4b848f8 |
+| Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F11, 4b848f8 |
+| Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F11, 4b848f8 |
+| Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F11, 4b848f8 |
+| Power on the workload | per-macro limits of the specification | 59.97 mW at TT (clock 5.96, SRAMs 44.48, leakage 1.41), estimate | F11, 4b848f8 |
+| Static IR drop per rail | <= 3% (21 mV) | VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV), on the assumed bump map; estimate | F11, 4b848f8 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um core) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 12 of 12 (16 of 16 items) | ci6, 6a9d0fb |
-| Coverage | 90% lines and branches | 99.66%, 99.27% | ci6, 6a9d0fb |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | ci6, 6a9d0fb |
-| Equivalence, gate-level bench | pass | pass | F9, 7b27da1 |
-| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F9, 7b27da1 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed, none failed (`runs/route_sixth.rst`); F11 not finished when committed | F10, 3a082de |
+| Bench on RTL | every run passes | 16 of 16 items | F11, 4b848f8 |
+| Coverage | 90% lines and branches | 99.66%, 99.27% | F11, 4b848f8 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | F11, 4b848f8 |
+| Equivalence, gate-level bench | pass | pass | F11, 4b848f8 |
+| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F11, 4b848f8 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (figures since renewed); F12 not finished when committed | F11, 4b848f8 |
 
 ## Layout of the repository
 
@@ -134,7 +131,8 @@ It exits with an error if any of them fails. Stage targets are `make synth`,
 and `final`; `make ir_floorplan` estimates the drop on the floorplan grid,
 `make vt_leakage` reports leakage before and after the Vt recovery,
 `make scan_en_paths` the shift mode's `scan_en` paths, `make pin_table` the
-pin table, and `make picture PICTURE_ODB=...` the layout picture. The flow
+pin table, `scripts/worst_paths.py build/signoff/full` the worst paths of
+each mode from sign-off's reports, and `make picture PICTURE_ODB=...` the layout picture. The flow
 dates each tracked file by its last commit first (`scripts/restamp.sh`), so
 a fresh checkout reuses a build folder whose inputs have not changed, and a
 stage result older than one of its hook scripts is rebuilt
