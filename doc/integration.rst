@@ -29,8 +29,8 @@ specification, and the design in the specification.
 database: for each port or bus its edge, its layer, the span of its pins
 along the edge (x from the west die edge on the north and south edges, y
 from the south die edge on the west edge) and its pin count. The table is
-not committed until a database is signed off. On the placement of run F11
-(commit 4b848f8), the SRS bus sits on M5 of the north edge at x = 237 to
+committed as written from the final database of run F11 (commit 4b848f8),
+and is written again from the database of record. There, the SRS bus sits on M5 of the north edge at x = 237 to
 250 um, the request and prediction ports on M5 of the south edge (the
 prediction data at x = 87 to 99 um, the rest at x = 243 to 248 um), and
 the AXI4-Lite port, both clocks, both resets and scan on M4 of the west
@@ -119,11 +119,14 @@ paths of the shift mode on the extraction that sign-off judged.
 7.1 Power
 ---------
 
-The power of the block on the bench's workload has not yet been judged at
-sign-off. The plan is about 86.5 mW at the typical corner, 36.5 mW of it
-in the SRAMs (each ``fakeram_256x64`` at 3.5 mW and the
-``fakeram7_64x256`` at 5 mW, the specification's estimates) and about
-50 mW in the logic. These figures are estimates.
+Sign-off's power check on the bench's workload (mode ``func``, TT, clk at
+0.941 ns and axil_clk at 1.882 ns, 100% of 272,576 pins annotated) read
+59.97 mW on the final block of run F11 (commit 4b848f8): 44.48 mW in the
+SRAMs (by the specification's per-macro estimates, ``fakeram_256x64`` at
+3.5 mW and ``fakeram7_64x256`` at 5 mW, within their limits), 5.96 mW in
+the clock network, 1.41 mW of leakage, and the rest in the logic. Glitch
+power is left out, since the activity comes from a simulation without cell
+delays. The plan had been about 86.5 mW. These figures are estimates.
 
 7.2 Bump map
 ------------
@@ -156,9 +159,13 @@ against the chip's map. ``flow/bumps.tcl`` derives the map from the die, and
 7.3 Drop
 --------
 
-The drop has not yet been judged at sign-off. On the floorplan grid, with
-the planned power spread over the cells, the flow's own analysis read
-0.80% on VDD and 0.84% on VSS (``make ir_floorplan``, an estimate).
+Sign-off's static drop on the workload's power, fed at the 108 VDD and 96
+VSS points of the bump map above, read 1.67% on VDD (11.7 mV, worst at the
+clock trunk's root buffer near x = 191 um) and 1.88% on VSS (13.1 mV) on
+the final block of run F11, against 3%. On the floorplan grid, with the
+planned power spread over the cells, the flow's own analysis had read
+0.80% and 0.84% (``make ir_floorplan``). Both rest on the SRAMs' estimated
+power and are estimates.
 
 Static drop inside the block is held to 3% of the supply per rail, from the
 bump pads on the M9 straps to the cell pins. The drop of the chip's supply
@@ -170,9 +177,15 @@ network up to those pads adds to it.
 Synthesis and repair choose among LVT, RVT and SLVT cells, with SLVT at
 most 32% of cells at every stage; flip-flops and clock buffers are LVT.
 After routing, the recovery stage returns cells to RVT by slack on a
-fresh extraction, keeping 15 ps of setup. The last measured mix after
-recovery (run F9, commit 7b27da1) is 71.0% RVT and 12.7% SLVT of the
-cells, against at least 35% RVT and at most 32% SLVT.
+fresh extraction, keeping setup at or above the lower of 15 ps and its
+setup before the recovery. On run F11 (commit 4b848f8) it returned 4,728
+cells: RVT 69.1% to 75.0%, LVT 18.2% to 14.4%, SLVT 12.7% to 10.6% of
+80,378 cells, against at least 35% RVT and at most 32% SLVT. The cells'
+leakage fell from 0.128 to 0.111 mW at TT and from 0.926 to 0.819 mW at SS
+(``make vt_leakage``); with the SRAMs' 1.289 mW (an estimate) the block
+leaks 1.400 mW at TT and 2.108 mW at SS. The recovery stops where a
+further round, at 80 ps of slack, would take setup below its floor
+(12.8 ps on F11).
 
 9 Hand-off views
 ================

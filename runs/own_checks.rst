@@ -46,6 +46,17 @@ that it can fail.
                                                                            run F11, commit 4b848f8)
    ``make handoff``            no sign-off extraction in                   exit 2: ``HANDOFF FAIL: no sign-off
                                ``build/signoff/full``                      extraction for SS``
+   ECO verdict, port spread    the verdict part of ``eco_route.tcl`` on    ``FLW-0989``: 60.5 ps (from 39.3, window
+                               F11's first-pass database and extraction,   47.05); ``ECO rejected``, and
+                               after the clock step had added a delay      ``eco_margin.txt`` reads ``thin``
+                               buffer that the extraction does not see
+   ``flow.mk`` margin reader   ``eco_margin.txt`` holding ``bogus`` (the   exit 2: ``ECO margin unreadable: bogus``,
+                               ECO runs replaced by a stub that writes     and make deletes ``5_route_pre_eco.odb``;
+                               the verdict ``kept``)                       ``enough`` skips the second pass, ``thin``
+                                                                           runs it
+   ``worst_paths.py``          a ``setup.rpt`` with a start point and no   exit 1: ``no path read``; with a slack
+                               slack                                       line and no end point: ``slack without
+                                                                           start or end point``
    ==========================  ==========================================  ==========================================
 
 The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)
