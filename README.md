@@ -33,8 +33,12 @@ The block is **not signed off**: no run has yet given SIGNOFF PASS.
   was renewed from F11 with `--record`, and `signoff/pending` is empty.
 - Run F12, `make signoff` in a clean clone of commit 80b0c82 beside the
   lock, with an empty build folder and an empty HOME, is the run of
-  record. When this was committed it had routed the block and was in its
-  ECO stage; its verdict is not known here.
+  record. Synthesis to placement took 18 min, the tree 8 min, global
+  route 27 min and detailed routing 1 h 17 min with no violation. Its
+  ECO's first pass gave F11's figures to the digit (kept: setup 12.8 ps,
+  hold 3.5 ps, port registers up to 39.3 ps from the mean on the fresh
+  extraction), and the second pass was skipped by rule. When this was
+  committed it was in the Vt recovery; its verdict is not known here.
 - Closed, on F11's database: the specification, the bit-exact model, the
   RTL (frozen, with one later change for timing, `runs/rtl_freeze.rst`),
   the bench with coverage and mutants (also in CI), the size check,
