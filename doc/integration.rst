@@ -246,8 +246,9 @@ committed.
 11 Estimates and what is not signed off
 =======================================
 
-* The block is not signed off; the open items are listed in the README
-  and in ``signoff/pending`` at the time of each run.
+* The block is signed off by run F12 (commit 80b0c82, SIGNOFF PASS,
+  ``runs/route_seventh.rst`` section 10), whose figures equal those of run
+  F11 quoted in this document. Nothing is pending.
 * All timing through the SRAMs, their layout (abstracts) and their power
   are estimates (typical-only views, 10% derate).
 * The bump map of section 7.2 is an assumption.

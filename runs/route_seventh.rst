@@ -339,3 +339,60 @@ passed on ``6_final``: four-state check, floorplan and scan, scan shift
 (RVT 75.0%, SLVT 10.6%). ``make pin_table`` on F11's final database wrote
 ``doc/pins.rst`` unchanged, and the layout picture of the README is drawn
 from it (``make picture``).
+
+10 Run F12: make signoff in a clean clone, the run of record
+============================================================
+
+``make signoff`` in a clean clone of commit 80b0c82 (``/work/f12``) beside
+the locked limits, with an empty build folder (a link to a new cache
+folder) and an empty HOME, at the flow's 8 threads, started at 11:31 and
+ran to its end without a stop.
+
+.. code-block:: text
+
+   Stage                           Time          Figures
+   Synthesis to placement          18 min        74,177 synthesized cells
+   Tree step                        8 min
+   Global route and repair         27 min
+   Detailed route                  1 h 17 min    0 violations, 26.6 GB peak
+   ECO, first pass                 1 h 5 min     kept: setup 12.8 ps (from -49.4), hold 3.5 ps (from -39.8),
+                                                 port registers up to 39.3 ps from the mean (from 72.1)
+   ECO, second pass                 -            not needed: setup and hold at 3 ps or more
+   Vt recovery and final stage     52 min        setup 12.8 ps, hold 4.7 ps (before 2.5); RVT 75.0%, SLVT 10.6%
+   Sign-off                        21 min        SIGNOFF PASS
+
+Sign-off gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with the lock compared (``0
+of 1 locked files are missing or changed``), ``signoff/pending`` empty,
+and ``record`` passing against the figures that F11 wrote. Of the 96
+figures in F12's ``report.json``, 95 equal F11's (section 9) exactly; the
+other is the RTL simulation's run time (4.54 s against 4.32 s). And
+``scripts/worst_paths.py`` gives the same worst paths of each mode: the
+run repeats at the pinned thread count, and the ECO stage of 80b0c82 did
+on F12 what F11's resumed run did. The Vt recovery's figures, leakage
+before and after, the worst paths and margins of each mode and the
+``scan_en`` paths of section 9 therefore stand for F12, and are the
+block's figures of record.
+
+``make handoff`` wrote every view from F12's database and sign-off's
+extraction (``HANDOFF PASS: every view written``), one session a corner;
+the timing views differ by corner as they should (clock to ``pred_tvalid``
+at the smallest load: 1,063.4 ps at SS, 789.5 ps at TT, 637.4 ps at FF,
+read from F11's views, which F12's equal in their source). The own checks
+passed on F12's ``6_final``:
+
+.. code-block:: text
+
+   XCHECK PASS
+   PASS: floorplan checks
+   SCAN PASS 8 chains, 8834 stages, 1448 shift cycles, seed 1
+   clock     corner   regs    min ps   mean ps    max ps    skew   port regs    spread
+   clk       slow     8741     616.1     695.4     807.7   191.6         295      39.3
+   clk       fast     8741     390.5     448.0     548.4   157.9         295      29.3
+   axil_clk  slow      103     678.1     679.8     681.5     3.4          75       1.7
+   crossing slow   clk launch registers   171 mean 687.1 ps, axil_clk mean 679.8 ps, offset -7.2 ps
+   crossing fast   clk launch registers   171 mean 434.9 ps, axil_clk mean 415.8 ps, offset -19.1 ps
+   CLOCK CHECK PASS
+   LVT 11,544 14.4%   RVT 60,301 75.0%   SLVT 8,533 10.6%   of 80,378   PASS: Vt shares
+
+``make signoff`` exited 0 at 16:16, 4 h 45 min after it started.

@@ -11,78 +11,75 @@ and about 80,000 placed cells.
 
 ![Routed block](runs/layout.png)
 
-The final block of run F11 (commit 4b848f8): routed, ECO-repaired and
-returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
+The final block of run F11 (commit 4b848f8), which F12's equals: routed,
+ECO-repaired and returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
 flip-flops coloured by unit (predictor red, history magenta, ingest
 orange, update green, solver blue), other cells grey.
 
 ## Status
 
-The block is **not signed off**: no run has yet given SIGNOFF PASS.
+The block is **signed off**: run F12, `make signoff` in a clean clone of
+commit 80b0c82 beside the locked limits, with an empty build folder and an
+empty HOME at the pinned 8 threads, gave `SIGNOFF PASS noctule_wcp: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the
+lock compared and `signoff/pending` empty. The same run wrote every
+hand-off view (HANDOFF PASS) and ran the own checks on its final database
+(`runs/route_seventh.rst` section 10).
 
-- Run F11, `make signoff` in a clean clone of commit 4b848f8 with an empty
-  build folder and an empty HOME, routed with no violation; the end of a
-  session stopped its ECO's second pass, and the run was resumed in the
-  same build from the first pass's result, as the ECO stage of 80b0c82
-  does by rule. Its sign-off gave SIGNOFF FAIL with 28 checks passed and
-  one failed: `record`, because `runs/signoff.csv` held the figures of the
-  old shift mode. Setup, hold, clocks, slew, power, drop, DRC, LVS,
-  equivalence, the proof, the gate-level bench and the goals all passed;
-  the hand-off views were written and every own check passed
-  (`runs/route_seventh.rst` sections 8 and 9). The file of record figures
-  was renewed from F11 with `--record`, and `signoff/pending` is empty.
-- Run F12, `make signoff` in a clean clone of commit 80b0c82 beside the
-  lock, with an empty build folder and an empty HOME, is the run of
-  record. Synthesis to placement took 18 min, the tree 8 min, global
-  route 27 min and detailed routing 1 h 17 min with no violation. Its
-  ECO's first pass gave F11's figures to the digit (kept: setup 12.8 ps,
-  hold 3.5 ps, port registers up to 39.3 ps from the mean on the fresh
-  extraction), and the second pass was skipped by rule. When this was
-  committed it was in the Vt recovery; its verdict is not known here.
-- Closed, on F11's database: the specification, the bit-exact model, the
-  RTL (frozen, with one later change for timing, `runs/rtl_freeze.rst`),
-  the bench with coverage and mutants (also in CI), the size check,
-  floorplan, grid, placement, routing, DRC, LVS, equivalence, the proof
-  against the RTL, the gate-level bench, crossings, setup and hold in both
-  modes at every corner (`scan_en` timed in the shift mode), port register
-  skew, clock-pin and signal slew, power and drop on the workload, the
-  goals, the hand-off views, the scan shift simulation, the own clock check
-  and the Vt shares.
-- Open: SIGNOFF PASS from one clean-checkout run (F12), and release 1.0,
-  which waits for it.
+- F12 repeats run F11 (commit 4b848f8, a clean clone resumed once after a
+  session's end) exactly: 95 of the 96 figures of sign-off's report are
+  equal, the 96th being a simulation's run time. F11's records (Vt recovery
+  before and after, leakage, worst paths of each mode, `scan_en` paths,
+  sections 8 and 9 of `runs/route_seventh.rst`) therefore stand for F12.
+- Closed: the specification, the bit-exact model, the RTL (frozen, with one
+  later change for timing, `runs/rtl_freeze.rst`), the bench with coverage
+  and mutants (also in CI), the size check, floorplan, grid, placement,
+  routing, DRC, LVS, equivalence, the proof against the RTL, the gate-level
+  bench, crossings, setup and hold in both modes at every corner (`scan_en`
+  timed in the shift mode), port register skew, clock-pin and signal slew,
+  power and drop on the workload, the goals, the record figures, the
+  hand-off views, the scan shift simulation, the own clock check and the
+  Vt shares.
+- Estimates: every figure that rests on the SRAM views (their
+  typical-only timing, abstract layout and the specification's power
+  figures), and the drop, which rests on an assumed bump map
+  (`doc/integration.rst` section 7).
+- Open: release 1.0 (`doc/release.rst`), which needs `signoff run
+  --release` on F12's database to pass.
 
 ## Targets and results
 
 Each figure names the run and the commit that produced it. Figures that rest
 on the typical-only SRAM views (their timing, their abstract layout, their
-power by the specification's estimates) are estimates. F11's figures are
-sign-off's own on its final database.
+power by the specification's estimates) are estimates. The figures are
+sign-off's own on the final database of run F12 (commit 80b0c82), which
+equal run F11's; figures that only F11's scripts read name F11.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +12.8 ps in `func` (covariance update MAC); `shift` +4,979.7 ps at 10 ns (`scan_en` to SE) | F11, 4b848f8 |
-| Hold at SS, TT and FF | slack >= 0 | +10.1 ps at FF, +20.7 ps at TT, +35.3 ps at SS | F11, 4b848f8 |
-| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F11, 4b848f8 |
-| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F11, 4b848f8 |
-| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, F11, 4b848f8 |
-| Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F11, 4b848f8 |
-| Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F11, 4b848f8 |
-| Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F11, 4b848f8 |
-| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F11, 4b848f8 |
-| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F11, 4b848f8 |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +12.8 ps in `func` (covariance update MAC); `shift` +4,979.7 ps at 10 ns (`scan_en` to SE) | F12, 80b0c82 |
+| Hold at SS, TT and FF | slack >= 0 | +10.1 ps at FF, +20.7 ps at TT, +35.3 ps at SS | F12, 80b0c82 |
+| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F12, 80b0c82 |
+| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F12, 80b0c82 |
+| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, F12, 80b0c82 |
+| Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F12, 80b0c82 |
+| Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F12, 80b0c82 |
+| Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F12, 80b0c82 |
+| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F12, 80b0c82 (before: F11, 4b848f8) |
+| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F12, 80b0c82 (before: F11, 4b848f8) |
 | Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F11, 4b848f8 |
-| Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F11, 4b848f8 |
-| Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F11, 4b848f8 |
-| Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F11, 4b848f8 |
-| Power on the workload | per-macro limits of the specification | 59.97 mW at TT (clock 5.96, SRAMs 44.48, leakage 1.41), estimate | F11, 4b848f8 |
-| Static IR drop per rail | <= 3% (21 mV) | VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV), on the assumed bump map; estimate | F11, 4b848f8 |
+| Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F12, 80b0c82 |
+| Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F12, 80b0c82 |
+| Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F12, 80b0c82 |
+| Power on the workload | per-macro limits of the specification | 59.97 mW at TT (clock 5.96, SRAMs 44.48, leakage 1.41), estimate | F12, 80b0c82 |
+| Static IR drop per rail | <= 3% (21 mV) | VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV), on the assumed bump map; estimate | F12, 80b0c82 |
 | Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um core) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 16 of 16 items | F11, 4b848f8 |
-| Coverage | 90% lines and branches | 99.66%, 99.27% | F11, 4b848f8 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | F11, 4b848f8 |
-| Equivalence, gate-level bench | pass | pass | F11, 4b848f8 |
-| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F11, 4b848f8 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (figures since renewed); F12 not finished when committed | F11, 4b848f8 |
+| Bench on RTL | every run passes | 16 of 16 items | F12, 80b0c82 |
+| Coverage | 90% lines and branches | 99.66%, 99.27% | F12, 80b0c82 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | F12, 80b0c82 |
+| Equivalence, gate-level bench | pass | pass | F12, 80b0c82 |
+| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F12, 80b0c82 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared, nothing pending | F12, 80b0c82 |
 
 ## Layout of the repository
 
