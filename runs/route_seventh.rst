@@ -396,3 +396,10 @@ passed on F12's ``6_final``:
    LVT 11,544 14.4%   RVT 60,301 75.0%   SLVT 8,533 10.6%   of 80,378   PASS: Vt shares
 
 ``make signoff`` exited 0 at 16:16, 4 h 45 min after it started.
+
+After the run, in the same clone: ``make vt_leakage``, ``make
+scan_en_paths``, ``make pin_table``, ``make picture`` and the Vt share
+script on ``6_1_fill`` gave F11's figures of section 9 exactly (leakage
+1.4166 to 1.4003 mW at TT and 2.2154 to 2.1081 mW at SS; shares before
+recovery 69.1% RVT, 18.2% LVT, 12.7% SLVT; the same ``scan_en`` paths and
+slacks), and the same pin table and picture, byte for byte.

@@ -11,8 +11,8 @@ and about 80,000 placed cells.
 
 ![Routed block](runs/layout.png)
 
-The final block of run F11 (commit 4b848f8), which F12's equals: routed,
-ECO-repaired and returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
+The final block of run F12 (commit 80b0c82), the signed-off database:
+routed, ECO-repaired and returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
 flip-flops coloured by unit (predictor red, history magenta, ingest
 orange, update green, solver blue), other cells grey.
 
@@ -53,7 +53,7 @@ Each figure names the run and the commit that produced it. Figures that rest
 on the typical-only SRAM views (their timing, their abstract layout, their
 power by the specification's estimates) are estimates. The figures are
 sign-off's own on the final database of run F12 (commit 80b0c82), which
-equal run F11's; figures that only F11's scripts read name F11.
+equal run F11's.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -65,9 +65,9 @@ equal run F11's; figures that only F11's scripts read name F11.
 | Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F12, 80b0c82 |
 | Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F12, 80b0c82 |
 | Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F12, 80b0c82 |
-| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F12, 80b0c82 (before: F11, 4b848f8) |
-| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F12, 80b0c82 (before: F11, 4b848f8) |
-| Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F11, 4b848f8 |
+| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F12, 80b0c82 |
+| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F12, 80b0c82 |
+| Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F12, 80b0c82 |
 | Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F12, 80b0c82 |
 | Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F12, 80b0c82 |
 | Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F12, 80b0c82 |
