@@ -403,3 +403,9 @@ script on ``6_1_fill`` gave F11's figures of section 9 exactly (leakage
 1.4166 to 1.4003 mW at TT and 2.2154 to 2.1081 mW at SS; shares before
 recovery 69.1% RVT, 18.2% LVT, 12.7% SLVT; the same ``scan_en`` paths and
 slacks), and the same pin table and picture, byte for byte.
+
+``signoff run signoff/noctule_wcp.toml --release -j 6 --out
+build/signoff/release`` on F12's database, beside the hand-off and own
+checks, gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` (``report.json``: release
+true, nothing not run) in about 37 minutes.

@@ -44,8 +44,12 @@ hand-off view (HANDOFF PASS) and ran the own checks on its final database
   typical-only timing, abstract layout and the specification's power
   figures), and the drop, which rests on an assumed bump map
   (`doc/integration.rst` section 7).
-- Open: release 1.0 (`doc/release.rst`), which needs `signoff run
-  --release` on F12's database to pass.
+- Released: `signoff run signoff/noctule_wcp.toml --release` on F12's
+  database gave SIGNOFF PASS with the release bars applied, and the
+  release commit is tagged `v1.0` (`doc/release.rst`).
+- Open: nothing in `signoff/pending`. Not run: a second clean-clone
+  `make signoff` of the tagged commit itself, which differs from 80b0c82
+  only in documents and one report reader.
 
 ## Targets and results
 
