@@ -120,9 +120,9 @@ signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
 holds the placed design to the floorplan, scan and Vt targets, and checks
 that the committed feed points are those of the floorplan
-(`power_sources_check`). `.ci/run` passed in a clean clone of commit 6a9d0fb with an
-empty HOME in 1,498 s (run ci6, beside run F11's synthesis and placement;
-13 min 36 s alone on the earlier machine).
+(`power_sources_check`). `.ci/run` passed in a clean clone of the release commit 818de91 (tag
+`v1.0`) with an empty build folder and an empty HOME in 1,181 s (run ci7,
+alone on the machine).
 
 `make signoff` builds the block from the RTL (synthesis, floorplan,
 placement, clock tree, global and detailed routing, the ECO stage, Vt
