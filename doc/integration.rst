@@ -242,6 +242,11 @@ committed.
   period of their mean arrival.
 * ``write_timing_model`` models the boundary paths only; paths inside the
   block are signed off here and are not in the views.
+* Sign-off extracts the layout once with the kit's typical extraction
+  rules and reads that extraction at every corner, so the three SPEF files
+  are the same file and the views carry typical wire delays at SS and FF
+  (specification section 7). A chip flow with RC corners cannot take cmax
+  or cmin parasitics for the block from these views.
 
 11 Estimates and what is not signed off
 =======================================

@@ -898,6 +898,15 @@ the register and the macro clock pin. That is three to five buffers of 10 to
 ``fakeram7_64x256``) this gives 2,800 to 4,700 hold buffers, which the 6,000
 cells allowed for repair and the clock tree must absorb (estimate).
 
+Wire delays come from one extraction of the routed layout with the kit's
+extraction rules, which describe typical wire resistance and capacitance
+only. The same parasitics are therefore read at SS, TT and FF, and the
+corners differ in their cells, not in their wires. A process with RC
+corners would extract cmax and cmin separately and read each with the
+scenario that it hurts ("SPEF file in VLSI", section "Corners: why you have
+many SPEFs, not one"). Here that spread is not modelled, so the setup margin
+at SS and the hold margin at FF are margins on typical wires.
+
 8 Floorplan
 ===========
 
