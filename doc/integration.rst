@@ -251,8 +251,9 @@ committed.
 11 Estimates and what is not signed off
 =======================================
 
-* The block is signed off by run F12 (commit 80b0c82, SIGNOFF PASS,
-  ``runs/route_seventh.rst`` section 10), whose figures equal those of run
+* The block is signed off by run F13, a clean-checkout build of the
+  release commit 818de91 (SIGNOFF PASS, ``runs/route_seventh.rst``
+  section 11), whose databases and figures equal those of runs F12 and
   F11 quoted in this document. Nothing is pending.
 * All timing through the SRAMs, their layout (abstracts) and their power
   are estimates (typical-only views, 10% derate).

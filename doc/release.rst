@@ -5,10 +5,11 @@ Release notes
 1 Release 1.0
 =============
 
-Release 1.0 is the commit tagged ``v1.0``. Its figures and views come from
-run F12: ``make signoff`` in a clean clone of commit 80b0c82 beside the
-locked limits, with an empty build folder and an empty HOME, at the
-pinned 8 threads (``runs/route_seventh.rst`` section 10). That run gave
+Release 1.0 is the commit tagged ``v1.0`` (818de91). Its figures and
+views come from run F13: ``make signoff`` in a clean clone of the tagged
+commit beside the locked limits, with an empty build folder and an empty
+HOME, at the pinned 8 threads (``runs/route_seventh.rst`` section 11).
+That run gave
 
 * ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults``, with the lock compared and
@@ -18,17 +19,19 @@ pinned 8 threads (``runs/route_seventh.rst`` section 10). That run gave
   floorplan and scan, scan shift through all eight chains, clock skew and
   insertion, Vt shares (RVT 75.0%, SLVT 10.6%).
 
-``signoff run signoff/noctule_wcp.toml --release`` on F12's database, in
-the same clone with its own output folder (``build/signoff/release``),
-gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`` with the release bars applied, in
-about 37 minutes at 6 cores.
+``signoff run signoff/noctule_wcp.toml --release -j 6`` on F13's
+database, in the same clone with its own output folder, gave ``SIGNOFF
+PASS noctule_wcp: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` with the release bars applied (``report.json``: release
+true, nothing not run), in 37 minutes.
 
-The tagged commit differs from 80b0c82 only in files that no build stage
-reads: the README, ``doc/``, ``runs/`` and ``scripts/worst_paths.py`` (a
-report reader). A clean clone of it therefore runs the same stages on the
-same inputs; that has not been run separately. The figures of the README
-are F12's.
+The tag was first set on the strength of run F12, ``make signoff`` in a
+clean clone of commit 80b0c82, which differs from the tagged commit only
+in files that no build stage reads (the README, ``doc/``, ``runs/`` and
+``scripts/worst_paths.py``, a report reader). F12 gave the same verdict,
+and ``signoff run --release`` on its database passed too. F13 rebuilt the
+same placed, routed and final databases byte for byte, and the README's
+figures are F13's.
 
 2 Contents
 ==========

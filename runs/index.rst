@@ -53,6 +53,7 @@ propagated clocks from the tree on.
    E3      0f863f5    1       early sign-off      n/a       n/a        n/a       n/a       n/a    n/a                 ``route_seventh.rst``
    F11     4b848f8    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
    F12     80b0c82    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
+   F13     818de91    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -60,8 +61,10 @@ F11 is ``make signoff`` in a clean clone of 4b848f8, stopped by the end
 of a session in its ECO's second pass and resumed in the same build from
 the first pass's result; its figures are sign-off's (verdict FAIL on
 ``record`` alone, whose figures it then renewed). F12 is ``make signoff``
-in a clean clone of 80b0c82, the run of record: SIGNOFF PASS, with figures
-equal to F11's. F10's figures are its ECO stage's extraction; its sign-off figures and
+in a clean clone of 80b0c82: SIGNOFF PASS, with figures equal to F11's.
+F13 is ``make signoff`` in a clean clone of the release commit 818de91
+(tag ``v1.0``), the run of record: SIGNOFF PASS, with F12's databases and
+figures. F10's figures are its ECO stage's extraction; its sign-off figures and
 own checks were not read before the machine that held its build was
 replaced. C5 and C6 ran the tree step on the placement of 2b7602d (C5's
 commit is that placement's; it ran the uncommitted first forms of the

@@ -66,3 +66,15 @@ within what the interface states, so no test was added for them.
   0: the user's SRS hold then ends at the end of the update instead of at its
   last history read, and the interface gives that release only as about
   1,300 cycles after the update starts.
+
+The clean-checkout runs F12 and F13 (``runs/route_seventh.rst`` sections
+10 and 11) ran sign-off on the same sources and drew two different sets,
+which share 29 of their 30 mutants in the whole design. F12 caught 29 of
+30 and 18 of 20. F13 drew survivor 15 of the freeze candidate again,
+where F12 had drawn another mutant of the same register (a constant bit
+of the user compare, caught by ``test=registers``), and caught 28 of 30
+and 18 of 20. Both pass the bars. Sign-off reported 15 as a survivor and
+not as proved equivalent, so its proof did not decide it within its time.
+The reasoning above still holds, and no test can catch it.
+The release run on F13's database drew F12's set again and caught 29 of
+30 and 18 of 20.

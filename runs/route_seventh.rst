@@ -409,3 +409,67 @@ build/signoff/release`` on F12's database, beside the hand-off and own
 checks, gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults`` (``report.json``: release
 true, nothing not run) in about 37 minutes.
+
+11 Run F13: make signoff in a clean clone of the release commit
+================================================================
+
+``make signoff`` in a clean clone of the release commit 818de91 (tag
+``v1.0``, ``/work/f13``) beside the locked limits, with an empty build
+folder and an empty HOME, at the flow's 8 threads, started at 17:28 and
+ran to its end without a stop. The tagged commit differs from 80b0c82
+only in files that no build stage reads, and the run repeated F12.
+
+.. code-block:: text
+
+   Result                          F13 against F12
+   3_place.odb, 4_cts.odb          same bytes
+   5_2_route.odb, 6_final.odb      same bytes
+   Sign-off report figures         94 of 96 equal (RTL simulation's run time, mutants' share)
+   Hand-off timing views, LEF,     same bytes
+   netlists
+   Hand-off SPEF                   same but the *DATE line
+   Hand-off GDS                    same records but the library and cell dates
+
+Sign-off gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with the lock compared and
+``signoff/pending`` empty. The two figures that moved are the RTL
+simulation's run time (4.59 s against 4.54 s) and the mutants' share. The
+mutant draw of the whole design differed from F12's in one mutant on the
+same sources: F13 drew the lost reset of ``active_shift``, a survivor that
+no output can show (``runs/mutants.rst``), and caught 28 of 30 (F12: 29 of
+30); control logic 18 of 20 in both. Setup +12.8 ps at SS, hold +10.1 ps
+at FF, port register spread 39.3 ps, power 59.97 mW and the drop of
+1.67% and 1.88% are F12's figures exactly.
+
+``make handoff`` gave ``HANDOFF PASS: every view written``, and the own
+checks passed on F13's ``6_final``, with F12's figures:
+
+.. code-block:: text
+
+   XCHECK PASS
+   PASS: floorplan checks
+   SCAN PASS 8 chains, 8834 stages, 1448 shift cycles, seed 1
+   clock     corner   regs    min ps   mean ps    max ps    skew   port regs    spread
+   clk       slow     8741     616.1     695.4     807.7   191.6         295      39.3
+   clk       fast     8741     390.5     448.0     548.4   157.9         295      29.3
+   axil_clk  slow      103     678.1     679.8     681.5     3.4          75       1.7
+   CLOCK CHECK PASS
+   LVT 11,544 14.4%   RVT 60,301 75.0%   SLVT 8,533 10.6%   of 80,378   PASS: Vt shares
+
+``make signoff`` exited 0 at 22:54, 5 h 26 min after it started (F12: 4 h
+45 min on the same stages). Sign-off's release run (``--release -j 6``)
+was started on F13's database as soon as the full run had ended, with its
+own output folder, beside the hand-off and own checks.
+
+After the run, in the same clone, ``scripts/worst_paths.py``, ``make
+vt_leakage``, ``make scan_en_paths``, ``make pin_table``, ``make picture``
+and the Vt share script on ``6_1_fill`` gave F12's results: the worst
+paths of section 9, leakage 1.4166 to 1.4003 mW at TT and 2.2154 to 2.1081
+mW at SS, shares before recovery of 69.1% RVT, 18.2% LVT and 12.7% SLVT,
+and the committed pin table and picture byte for byte.
+
+The release run on F13's database (``signoff run
+signoff/noctule_wcp.toml --release -j 6``, output folder
+``build/signoff/rel``) gave ``SIGNOFF PASS noctule_wcp: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, release true and
+nothing not run, from 22:40 to 23:17.
