@@ -4,8 +4,10 @@
 
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
-CONFIG    = signoff/noctule_wcp.toml
-OUT       = build/signoff
+# OUTLINE=compact selects the derivative's flow, sign-off configuration
+# and output folders (flow/flow.mk).
+CONFIG    = $(if $(filter compact,$(OUTLINE)),signoff/noctule_wcp_compact.toml,signoff/noctule_wcp.toml)
+OUT       = $(if $(filter compact,$(OUTLINE)),build/signoff/compact,build/signoff)
 
 RTL_FILES   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -89,7 +91,7 @@ SCAN_ODB    ?= $(FINAL_ODB)
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 scan_shift:
-	SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh $(SCAN_ODB)
+	SCAN_RESULTS=$(FLOW_RESULTS) SCAN_CHAINS=$(SCAN_CHAINS) scripts/scan_shift.sh $(SCAN_ODB)
 
 vt_final:
 	env VT_ODB=$(abspath $(FINAL_ODB)) VT_RVT_FLOOR=35 \
@@ -135,7 +137,7 @@ own_checks:
 # Written from the database and the extraction that sign-off judged
 # (build/signoff/full), one session a corner. A view that fails to write
 # fails the target.
-HANDOFF        = $(abspath build/handoff)
+HANDOFF        = $(abspath $(if $(filter compact,$(OUTLINE)),build/handoff_compact,build/handoff))
 HANDOFF_SIGNED = $(abspath $(OUT)/full)
 
 handoff:

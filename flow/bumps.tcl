@@ -65,12 +65,12 @@ proc pad_points {block net_name x y} {
 }
 
 # Writes the sign-off feed points of both rails as a TOML [power] table.
-proc write_power_sources {block path} {
+proc write_power_sources {block path {title noctule_wcp.power.toml}} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set fh [open $path w]
   puts $fh "# ------------------------------------------------------------------"
-  puts $fh "# noctule_wcp.power.toml  Supply bumps as sign-off feed points"
+  puts $fh [format "# %-24s Supply bumps as sign-off feed points" $title]
   puts $fh "# ------------------------------------------------------------------"
   puts $fh ""
   puts $fh "# Generated file: written by flow/power_sources.tcl (make power_sources)"

@@ -5,6 +5,9 @@
 export NOCTULE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export NOCTULE_FLOW  = $(NOCTULE_ROOT)/flow
 
+# base (requirement 13's outline) or compact (the derivative)
+export NOCTULE_OUTLINE ?= base
+
 # ==================================================================
 # Design
 # ==================================================================
@@ -67,14 +70,35 @@ export SYNTH_CANONICALIZE_TCL = $(NOCTULE_FLOW)/synth_canonical.tcl
 # Floorplan
 # ==================================================================
 
-export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 0.1667
 export CORE_MARGIN       = 1.0
+
+# Band edges along the strip (control, predictor, memories, solver) in um
+# of a reference strip whose length comes last, scaled to the core. The
+# base keeps the plan's first bands. The derivative's are sized from the
+# logic that each band holds at its mean row density (specification
+# section 8.6), and its channel between the memory groups must be at
+# least release 1.0's.
+ifeq ($(NOCTULE_OUTLINE),compact)
+export CORE_UTILIZATION     = 65.6
+export NOCTULE_BANDS        = 8 77 309 394.0
+export NOCTULE_CHANNEL_MIN  = 14.7
+else
+export CORE_UTILIZATION     = 52
+export NOCTULE_BANDS        = 45 130 300 394.0
+endif
 
 export POST_FLOORPLAN_TCL  = $(NOCTULE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(NOCTULE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 1
+
+# Every macro is fixed by floorplan.tcl, and the stock macro placer only
+# checks that each fits with this halo. Its default of 10 um each way
+# does not fit the 46.8 um weight store in the derivative's 65.61 um core.
+ifeq ($(NOCTULE_OUTLINE),compact)
+export MACRO_PLACE_HALO    = 2 1
+endif
 export PDN_TCL             = $(NOCTULE_FLOW)/pdn.tcl
 
 # ==================================================================
@@ -87,7 +111,13 @@ export POST_DETAIL_PLACE_TCL         = $(NOCTULE_FLOW)/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 
+# Above the mean row density of the outline's cells after the flow (46%
+# in the base, 63% in the derivative)
+ifeq ($(NOCTULE_OUTLINE),compact)
+export PLACE_DENSITY       = 0.70
+else
 export PLACE_DENSITY       = 0.60
+endif
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT     = 100

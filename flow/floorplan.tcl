@@ -19,12 +19,14 @@ set core_w  [expr {$core_x1 - $core_x0}]
 # Bands along the strip
 # ==================================================================
 
-# Of a 394 um strip, 0 to 45 um hold the control end, 45 to 130 the
-# predictor, 130 to 300 history and covariance, and 300 to 394 the
-# solver. The bands scale with the core.
-set band(predictor) [list [expr {$core_x0 + $core_w *  45 / 394.0}] [expr {$core_x0 + $core_w * 130 / 394.0}]]
-set band(memory)    [list [expr {$core_x0 + $core_w * 130 / 394.0}] [expr {$core_x0 + $core_w * 300 / 394.0}]]
-set band(solver)    [list [expr {$core_x0 + $core_w * 300 / 394.0}] $core_x1]
+# The bands are given as edges in um along a reference strip whose length
+# comes last (NOCTULE_BANDS), and scale with the core. The base's are the
+# plan's first bands of a 394 um strip: control 0 to 45, predictor 45 to
+# 130, history and covariance 130 to 300, solver 300 to 394.
+lassign $::env(NOCTULE_BANDS) edge_predictor edge_memory edge_solver strip
+set band(predictor) [list [expr {$core_x0 + $core_w * $edge_predictor / $strip}] [expr {$core_x0 + $core_w * $edge_memory / $strip}]]
+set band(memory)    [list [expr {$core_x0 + $core_w * $edge_memory / $strip}] [expr {$core_x0 + $core_w * $edge_solver / $strip}]]
+set band(solver)    [list [expr {$core_x0 + $core_w * $edge_solver / $strip}] $core_x1]
 
 # Free gap between two macro pairs whose pin edges face each other. The
 # keep-out around every macro is the row halo of the tap cell step
@@ -124,10 +126,17 @@ set half_w [macro_width $hist0_lo]
 lassign $band(memory) memory_x0 memory_x1
 set group_w [expr {4 * $half_w + $pair_gap}]
 set spare   [expr {$memory_x1 - $memory_x0 - 2 * $group_w}]
-if {$spare < 4 * $pin_keepout} {
-  utl::error FLW 903 [format "Memory band of %.1f um is too short for two groups of %.1f um." \
-    [expr {$memory_x1 - $memory_x0}] $group_w]
+
+# Half the spare length is the channel between the groups, which holds the
+# registers of the facing read and write buses and their hold buffers.
+set channel     [expr {$spare / 2}]
+set channel_min [expr {[info exists ::env(NOCTULE_CHANNEL_MIN)] ? $::env(NOCTULE_CHANNEL_MIN) : 2 * $pin_keepout}]
+if {$channel < $channel_min} {
+  utl::error FLW 903 [format "Memory band of %.1f um leaves a channel of %.2f um between two groups of %.2f um, under %.2f um." \
+    [expr {$memory_x1 - $memory_x0}] $channel $group_w $channel_min]
 }
+utl::info FLW 904 [format "Memory band %.2f to %.2f um, groups of %.2f um, channel between them %.2f um (at least %.2f)." \
+  $memory_x0 $memory_x1 $group_w $channel $channel_min]
 
 set groups [list \
   north [expr {$memory_x0 + $spare / 4}]                [list $hist0_lo $hist0_hi $hist1_lo $hist1_hi] \

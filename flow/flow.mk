@@ -7,8 +7,24 @@ FLOW_ROOT    := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES   := 8
-FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/noctule_wcp/base
-FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/noctule_wcp/base
+
+# Outline: base, requirement 13's strip at 52% (the default and release
+# 1.0), or compact, the derivative of release 1.1. Each has a results
+# folder of its own.
+OUTLINE      ?= base
+ifeq ($(filter $(OUTLINE),base compact),)
+$(error OUTLINE is base or compact, not '$(OUTLINE)')
+endif
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/noctule_wcp/$(OUTLINE)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/noctule_wcp/$(OUTLINE)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/noctule_wcp/$(OUTLINE)
+
+# Each outline's sign-off feed points, written from its own floorplan
+ifeq ($(OUTLINE),compact)
+FLOW_POWER_TOML = signoff/noctule_wcp_compact.power.toml
+else
+FLOW_POWER_TOML = signoff/noctule_wcp.power.toml
+endif
 
 # The platform sets its own list, so ours goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -47,6 +63,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
             WORK_HOME=$(FLOW_WORK) \
             NUM_CORES=$(FLOW_CORES) \
+            FLOW_VARIANT=$(OUTLINE) \
+            NOCTULE_OUTLINE=$(OUTLINE) \
             DONT_USE_CELLS='$(FLOW_DONT_USE)' \
             $(if $(FLOW_RTL),VERILOG_FILES='$(FLOW_RTL)')
 
@@ -129,7 +147,7 @@ eco: route
 vt_recover: eco
 	$(FLOW_ORFS) $(FLOW_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/vt_recover.tcl RUN_LOG_NAME_STEM=vt_recover
-	rm -f $(FLOW_WORK)/logs/asap7/noctule_wcp/base/6_report.log
+	rm -f $(FLOW_LOGS)/6_report.log
 
 final: vt_recover
 	$(FLOW_ORFS) finish
@@ -148,18 +166,19 @@ ir_floorplan: floorplan
 # fails where it is not (CI and make signoff run it). power_sources_update
 # writes the committed copy anew after a change of the floorplan.
 power_sources: floorplan
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
+	env NOCTULE_POWER_TOML=$(notdir $(FLOW_POWER_TOML)) \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/power_sources.tcl RUN_LOG_NAME_STEM=power_sources
 
 power_sources_check: power_sources
-	@if diff -u $(FLOW_ROOT)/signoff/noctule_wcp.power.toml $(FLOW_REPORTS)/power_sources.toml; then \
-	  echo "POWER SOURCES PASS: signoff/noctule_wcp.power.toml is the floorplan's"; \
+	@if diff -u $(FLOW_ROOT)/$(FLOW_POWER_TOML) $(FLOW_REPORTS)/power_sources.toml; then \
+	  echo "POWER SOURCES PASS: $(FLOW_POWER_TOML) is the floorplan's"; \
 	else \
-	  echo "POWER SOURCES FAIL: signoff/noctule_wcp.power.toml differs from the floorplan's feed points (make power_sources_update)"; \
+	  echo "POWER SOURCES FAIL: $(FLOW_POWER_TOML) differs from the floorplan's feed points (make power_sources_update)"; \
 	  exit 1; \
 	fi
 
 power_sources_update: power_sources
-	cp $(FLOW_REPORTS)/power_sources.toml $(FLOW_ROOT)/signoff/noctule_wcp.power.toml
+	cp $(FLOW_REPORTS)/power_sources.toml $(FLOW_ROOT)/$(FLOW_POWER_TOML)
 
 place_report: place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=place_report

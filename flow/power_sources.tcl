@@ -9,5 +9,6 @@ source $::env(NOCTULE_ROOT)/flow/bumps.tcl
 
 set block [ord::get_db_block]
 set path  $::env(REPORTS_DIR)/power_sources.toml
-write_power_sources $block $path
+set title [expr {[info exists ::env(NOCTULE_POWER_TOML)] ? $::env(NOCTULE_POWER_TOML) : "noctule_wcp.power.toml"}]
+write_power_sources $block $path $title
 utl::info FLW 946 "Feed points written to $path."

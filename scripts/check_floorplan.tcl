@@ -2,19 +2,26 @@
 # check_floorplan.tcl  Floorplan, pin, layer and scan targets
 # ------------------------------------------------------------------
 
-# Usage: openroad -exit scripts/check_floorplan.tcl, with RESULTS_DIR and
-# NOCTULE_ROOT set. CHECK_ODB names another placed database.
+# Usage: openroad -exit scripts/check_floorplan.tcl, with RESULTS_DIR,
+# NOCTULE_ROOT and the outline's CORE_UTILIZATION set (the flow's
+# environment). CHECK_ODB names another placed database.
 
 set results   $::env(RESULTS_DIR)
 set odb       [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb"}]
 set config    $::env(NOCTULE_ROOT)/flow/config.mk
+set outline   [expr {[info exists ::env(NOCTULE_OUTLINE)] ? $::env(NOCTULE_OUTLINE) : "base"}]
 
-set target_utilization 52.0
+set target_utilization $::env(CORE_UTILIZATION)
 set utilization_slack  1.0
 set aspect_range       {5.5 6.5}
 set flush_slack        0.1
+set halo_x             $::env(MACRO_ROWS_HALO_X)
+set halo_y             $::env(MACRO_ROWS_HALO_Y)
+set channel_min        [expr {[info exists ::env(NOCTULE_CHANNEL_MIN)] ? $::env(NOCTULE_CHANNEL_MIN) : 4.0}]
 set top_layer          M7
 set chain_count        8
+
+puts "Outline $outline, [file tail $odb]"
 
 set failures 0
 proc verdict {ok item detail} {
@@ -58,15 +65,17 @@ verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect
 # Macros
 # ==================================================================
 
-set macros 0
+# Upright only: R0 and MY keep the pins on M4 along a long side of the
+# macro, and a FinFET process allows no 90-degree rotation.
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  incr macros
+  lappend macros $inst
   set name   [$inst getName]
   set orient [$inst getOrient]
-  verdict [expr {$orient in {R0 MY MX R180}}] "macro orientation" "$name $orient"
+  verdict [expr {$orient in {R0 MY}}] "macro orientation" "$name $orient"
 
   set box   [$inst getBBox]
   set north [expr {abs([$core yMax] - [$box yMax]) / double($dbu)}]
@@ -76,7 +85,100 @@ foreach inst [$block getInsts] {
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro fixed" \
     "$name [$inst getPlacementStatus]"
 }
-verdict [expr {$macros == 10}] "macro count" "$macros"
+verdict [expr {[llength $macros] == 10}] "macro count" "[llength $macros]"
+
+# Each macro on an x range of its own
+set shared {}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]} {
+      lappend shared "[$first getName]/[$second getName]"
+    }
+  }
+}
+verdict [expr {![llength $shared]}] "macro x ranges apart" "[llength $shared] overlapping [lrange $shared 0 3]"
+
+# ==================================================================
+# Channel between the memory groups
+# ==================================================================
+
+proc group_span {macros pattern} {
+  set x0 {}
+  set x1 {}
+  foreach inst $macros {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend x0 [[$inst getBBox] xMin]
+      lappend x1 [[$inst getBBox] xMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]]
+}
+
+lassign [group_span $macros {^hist[01][./]}] history_x0 history_x1
+lassign [group_span $macros {^cov[01][./]}]  covariance_x0 covariance_x1
+set channel [expr {max($covariance_x0 - $history_x1, $history_x0 - $covariance_x1) / double($dbu)}]
+verdict [expr {$channel >= $channel_min}] "channel between groups" \
+  [format "%.2f um between history and covariance (at least %.2f)" $channel $channel_min]
+
+# ==================================================================
+# Keep-outs
+# ==================================================================
+
+# No row, and on a legalized database no cell, inside the halo of a macro.
+proc bloated {inst} {
+  global halo_x halo_y dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+               [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
+}
+
+set halos [lmap inst $macros {bloated $inst}]
+set row_hits 0
+set row_ys {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_ys [$box yMin] 1
+  foreach halo $halos {
+    if {[overlaps $halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      incr row_hits
+    }
+  }
+}
+verdict [expr {$row_hits == 0}] "rows outside macro halos" \
+  [format "%d row segments inside a halo of %.1f x %.1f um" $row_hits $halo_x $halo_y]
+
+set off_row 0
+set cell_hits {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $row_ys [$box yMin]]} {
+    incr off_row
+  }
+  foreach halo $halos {
+    if {[overlaps $halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend cell_hits [$inst getName]
+    }
+  }
+}
+if {$off_row} {
+  puts "      $off_row cells off the rows: not legalized, cell keep-outs not judged"
+} else {
+  verdict [expr {![llength $cell_hits]}] "cells outside macro halos" \
+    "[llength $cell_hits] inside [lrange $cell_hits 0 3]"
+}
 
 # ==================================================================
 # Pin edges

@@ -5,12 +5,13 @@
 
 # Usage: scripts/scan_shift.sh [database]. SCAN_CHAINS names another
 # chain list, SCAN_SEED another pattern and start state, and
-# SCAN_SIM=icarus selects the four-state simulator.
+# SCAN_SIM=icarus selects the four-state simulator. SCAN_RESULTS names
+# another results folder (the derivative's).
 
 set -euo pipefail
 
 root=$(realpath "$(dirname "$0")/..")
-results=$root/build/flow/results/asap7/noctule_wcp/base
+results=${SCAN_RESULTS:-$root/build/flow/results/asap7/noctule_wcp/base}
 odb=$(realpath -ms "${1:-$results/3_place.odb}")
 chains=$(realpath -ms "${SCAN_CHAINS:-$results/scan_chains.txt}")
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
