@@ -1082,6 +1082,126 @@ in all. The heaviest crossing, between the update and the covariance
 channels, carries about 800 bus wires, about half of them. Over the macros
 M1 to M4 are blocked.
 
+8.6 Compact outline
+-------------------
+
+Release 1.1 adds a derivative of the block, ``compact``, built by the same
+flow with ``OUTLINE=compact``. It has the frozen netlist, ports, pin edges,
+clocks, modes, constraints and limits of the base, in a shorter strip whose
+die is held to at most 27,000 um2 (the base's is 33,723 um2). The base
+outline of section 8.1 stays the default build. The derivative's core is
+sized from the same netlist, at the utilization that gives 243 rows.
+
++---------------------+----------------------------------------------+---------------------------+
+| Quantity            | Derivation                                   | Value                     |
++=====================+==============================================+===========================+
+| Design area         | 9,120.2 um2 of synthesized cells (74,177) +  | 16,996.5 um2              |
+|                     | 7,876.3 um2 of macros                        |                           |
++---------------------+----------------------------------------------+---------------------------+
+| Core at 65.6%, 6:1  | 16,996.5 / 0.656 = 25,909 um2, height        | 394.2 x 65.72 um          |
+|                     | sqrt(25,909 x 0.1667)                        |                           |
++---------------------+----------------------------------------------+---------------------------+
+| Core on the grid    | lower-left corner snapped to (1.026, 1.080), | 394.2 x 65.61 um          |
+|                     | 243 rows of 0.27 um                          | (25,863 um2, 6.01:1)      |
++---------------------+----------------------------------------------+---------------------------+
+| Utilization         | 16,996.5 / 25,863                            | 65.7%                     |
++---------------------+----------------------------------------------+---------------------------+
+| Die                 | core with margins of 1.0 um                  | 396.24 x 67.72 um         |
+|                     |                                              | (26,833 um2)              |
++---------------------+----------------------------------------------+---------------------------+
+| Rows beside the     | 25,863 - 7,876 - 1,235 of keep-outs          | 16,752 um2                |
+| macros              |                                              |                           |
++---------------------+----------------------------------------------+---------------------------+
+| Mean cell density   | 10,580 um2 of cells after the flow (release  | 63% (45% in the base)     |
+| after the flow      | 1.0) / 16,752                                |                           |
++---------------------+----------------------------------------------+---------------------------+
+| Band beside a 42 um | 65.61 - 42.0                                 | 23.61 um                  |
+| macro               |                                              |                           |
++---------------------+----------------------------------------------+---------------------------+
+| Band beside ``wts`` | 65.61 - 46.8                                 | 18.81 um                  |
++---------------------+----------------------------------------------+---------------------------+
+
+The snap of the lower-left corner takes 0.08 um from the height. At 65.7%
+the core is 242 rows (65.34 um) tall, and any utilization from 65.2% to
+65.6% gives 243 rows. The highest of them is used.
+
+The bands of section 8.3 are fractions of a strip drawn before the macros
+were upright halves. At this length they would leave 4.3 um between the
+history and covariance groups, with 0.3 um of rows once the keep-outs are
+taken. The derivative's bands are therefore sized from the cells that each
+holds at the mean density of 63%. The cell area of each unit was measured
+on the routed netlist of release 1.0, with every cell counted in the unit
+whose registers or macro pins it drives, because the flow grows the units
+unevenly (9% in the datapaths, 45 to 80% in the memory wrappers and the
+ingest). A band's length is its cells over 0.63, plus its macros and their
+keep-outs, over the core height.
+
++----------------------+------------------------+------------+-------------------+----------+
+| Band                 | Units                  | Cells      | Macros and        | Length   |
+|                      |                        | (um2)      | keep-outs (um2)   | (um)     |
++======================+========================+============+===================+==========+
+| Control              | ``ctrl``               | 335.0      | 0                 | 8        |
++----------------------+------------------------+------------+-------------------+----------+
+| Predictor            | ``predictor``,         | 1,740.4    | 1,780.5 (``wts``) | 69       |
+|                      | ``weight_store``       |            |                   |          |
++----------------------+------------------------+------------+-------------------+----------+
+| Memories and update  | ``srs_ingest``,        | 5,543.5    | 6,439.7 (eight    | 232      |
+|                      | ``history``,           |            | halves)           |          |
+|                      | ``cov_update``,        |            |                   |          |
+|                      | ``cov_store``          |            |                   |          |
++----------------------+------------------------+------------+-------------------+----------+
+| Solver               | ``solver``             | 2,961.2    | 891.0 (``fac``)   | 85       |
++----------------------+------------------------+------------+-------------------+----------+
+
+The memory band then holds two groups of 80.88 um with 70.2 um to spare.
+Half of it is the channel between the history and covariance groups (35.2
+um, at least release 1.0's 14.7 um), and a quarter lies at each end. The
+floorplan script stops when the channel is under 14.7 um, and the floorplan
+check tests it again on the placed block. The bands place the macros and
+the pins only, and the cells are placed freely. The placement density
+target is 0.70, above the mean row density of 63%.
+
+The macros keep the placement rules of the base (upright in R0 or MY, flush
+with a long edge, each on an x range of its own, pairs back to back with
+their pins outwards, the two pairs of a group facing each other across 14
+um). Their places are given below, as lower-left corners in die
+coordinates.
+
++------------------------------+-------------+---------+-------+
+| Instance                     | Orientation | x (um)  | y (um)|
++==============================+=============+=========+=======+
+| ``u_weight_store.wts.u_ram`` | MY          | 9.030   | 1.104 |
++------------------------------+-------------+---------+-------+
+| ``u_history.hist0.u_lo``     | R0          | 95.655  | 24.672|
++------------------------------+-------------+---------+-------+
+| ``u_history.hist0.u_hi``     | MY          | 112.375 | 24.672|
++------------------------------+-------------+---------+-------+
+| ``u_history.hist1.u_lo``     | R0          | 143.095 | 24.672|
++------------------------------+-------------+---------+-------+
+| ``u_history.hist1.u_hi``     | MY          | 159.815 | 24.672|
++------------------------------+-------------+---------+-------+
+| ``u_cov_store.cov0.u_lo``    | R0          | 211.713 | 1.104 |
++------------------------------+-------------+---------+-------+
+| ``u_cov_store.cov0.u_hi``    | MY          | 228.433 | 1.104 |
++------------------------------+-------------+---------+-------+
+| ``u_cov_store.cov1.u_lo``    | R0          | 259.153 | 1.104 |
++------------------------------+-------------+---------+-------+
+| ``u_cov_store.cov1.u_hi``    | MY          | 275.873 | 1.104 |
++------------------------------+-------------+---------+-------+
+| ``u_solver.fac.u_ram``       | R0          | 344.344 | 1.104 |
++------------------------------+-------------+---------+-------+
+
+The pins follow the macros as in the base (section 8.4): ``srs_*`` on the
+north edge between the history group and the east end of the covariance
+group, ``req_*`` and ``pred_*`` on the south edge between ``wts`` and the
+covariance group, and the rest on the west edge.
+
+The heaviest crossing, about 800 bus wires between the update engine and
+the covariance channels, has about 1,516 horizontal tracks beside and over a
+42 um macro (M4 491, M6 369 and 656), so it takes about half of them. The
+drop rises with the current density on the same grid and bump pitch. The
+bump map of section 9.3 follows the die and gives 16 VDD and 14 VSS bumps.
+
 9 Power grid and IR drop
 ========================
 

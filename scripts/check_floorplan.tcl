@@ -116,11 +116,14 @@ proc group_span {macros pattern} {
       lappend x1 [[$inst getBBox] xMax]
     }
   }
+  if {[llength $x0] != 4} {
+    error "expected four macros matching '$pattern', found [llength $x0]"
+  }
   return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]]
 }
 
-lassign [group_span $macros {^hist[01][./]}] history_x0 history_x1
-lassign [group_span $macros {^cov[01][./]}]  covariance_x0 covariance_x1
+lassign [group_span $macros {hist[01][./]u_}] history_x0 history_x1
+lassign [group_span $macros {cov[01][./]u_}]  covariance_x0 covariance_x1
 set channel [expr {max($covariance_x0 - $history_x1, $history_x0 - $covariance_x1) / double($dbu)}]
 verdict [expr {$channel >= $channel_min}] "channel between groups" \
   [format "%.2f um between history and covariance (at least %.2f)" $channel $channel_min]
