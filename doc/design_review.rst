@@ -185,3 +185,50 @@ command, and ``flow ...`` a script of the flow.
 The reviews found no fault in the macro area of 7,876 um2, the SRAM read
 budget of 240 ps after derating, or the prediction equation, which trains
 W = A^-1 B on ages 1 to 4 and applies it as W^H x to ages 0 to 3.
+
+2 Review of release 1.1
+=======================
+
+The compact outline (specification section 8.6) was reviewed against the
+requirements, the specification of release 1.0 and its budgets by a
+reviewer who had no part in it, who worked the numbers by hand. Rows C1 to
+C4 are its findings. Row H1 is a fault of release 1.0's hand-off views.
+
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| Id  | Severity | Failing case                             | Fix or reason for none                 | Covered by                      |
++=====+==========+==========================================+========================================+=================================+
+| C1  | serious  | The base's bands (130/394 to 300/394 of  | Bands sized from the cells that each   | ``flow floorplan`` log          |
+|     |          | the width) give a 170.3 um memory band   | holds at the mean density, measured    | (``FLW-0904``), ``flow          |
+|     |          | at 394.7 um. Two groups of 80.88 um      | per unit: 8, 69, 232 and 85 um. The    | floorplan check`` (channel      |
+|     |          | leave 8.55 um, which passes the fit      | floorplan script stops, and the        | between groups), placement      |
+|     |          | check of 8.0 um, and a 4.27 um gap       | floorplan check fails, when the        | picture                         |
+|     |          | between the groups with 0.27 um of rows. | channel between the groups is under    |                                 |
+|     |          | ``hist1.u_hi``'s read data faces         | 14.7 um. It is 35.2 um.                |                                 |
+|     |          | ``cov0.u_lo``'s write data across it.    |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| C2  | serious  | The mean row density is 63%, not 59%,    | Density restated at 63% with the       | global route of the derivative  |
+|     |          | once the keep-outs (1,235 um2) are taken | keep-outs taken; bands sized by their  | (overflow, congestion map)      |
+|     |          | from the rows. It is above               | cells; ``PLACE_DENSITY`` 0.70 in the   |                                 |
+|     |          | ``PLACE_DENSITY`` 0.60, and with the     | derivative.                            |                                 |
+|     |          | base's bands the memory band's cells     |                                        |                                 |
+|     |          | need 105% of its rows.                   |                                        |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| C3  | serious  | Requirement 13 fixes the outline at a    | The compact outline is a derivative    | CI on the base, the             |
+|     |          | starting utilization of 52%. Moving the  | beside the base, built with            | derivative's floorplan check,   |
+|     |          | block to 65.7% changes a requirement,    | ``OUTLINE=compact``, with its own      | a clean-clone ``make signoff``  |
+|     |          | and the floorplan check (52.0 +/- 1.0)   | sign-off configuration and floorplan   | of each outline                 |
+|     |          | would fail in CI on every landing.       | targets. The base keeps its outline,   |                                 |
+|     |          |                                          | the default build and its sign-off.    |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| C4  | minor    | The flow rounds the core height down to  | The core is 243 rows (65.61 um). The   | ``flow floorplan`` log          |
+|     |          | whole rows: 243 (65.61 um), not 244.     | flow also snaps the lower-left corner  | (``IFP-0001``, ``IFP-0101``)    |
+|     |          |                                          | by 0.08 um, so 65.7% gives 242 rows,   |                                 |
+|     |          |                                          | and the utilization is set to 65.6%.   |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
+| H1  | serious  | The hand-off SDC views were copies of    | ``make handoff`` writes one SDC view   | ``make handoff_check``, a       |
+|     |          | the committed constraints, which source  | per mode from the session that read    | session that reads only the     |
+|     |          | the sign-off command's helper by its     | the signed-off database and its        | hand-off folder                 |
+|     |          | installed path and call                  | extraction, with the port budgets      |                                 |
+|     |          | ``at_mean_arrival``. A chip-level timing | resolved. The committed constraints    |                                 |
+|     |          | run that reads them stops at that line.  | keep the helper, which sign-off needs. |                                 |
++-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
