@@ -135,10 +135,13 @@ own_checks:
 # ==================================================================
 
 # Written from the database and the extraction that sign-off judged
-# (build/signoff/full), one session a corner. A view that fails to write
-# fails the target.
+# (build/signoff/full), the timing views one session a corner and the SDC
+# views one session a mode with all three corners. A view that fails to
+# write fails the target, and so does the check that reads them back.
 HANDOFF        = $(abspath $(if $(filter compact,$(OUTLINE)),build/handoff_compact,build/handoff))
 HANDOFF_SIGNED = $(abspath $(OUT)/full)
+
+.PHONY: handoff_check
 
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -153,12 +156,28 @@ handoff:
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/noctule_wcp.gds
 	mkdir -p $(HANDOFF)/sdc
-	cp constraints/noctule_wcp.sdc constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	for mode in func shift; do \
+	  env NOCTULE_HANDOFF=$(HANDOFF) NOCTULE_MODE=$$mode $(FLOW_ORFS) CORNERS='slow typical fast' \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
+	  test -s $(HANDOFF)/sdc/$$mode.sdc || { echo "HANDOFF FAIL: no SDC view of $$mode"; exit 1; }; \
+	done
 	for view in noctule_wcp.gds noctule_wcp.lef noctule_wcp.v noctule_wcp_pg.v; do \
 	  test -s $(HANDOFF)/$$view || { echo "HANDOFF FAIL: $$view missing"; exit 1; }; \
 	done
 	ls -l $(HANDOFF) $(HANDOFF)/sdc
-	@echo "HANDOFF PASS: every view written"
+	$(MAKE) --no-print-directory handoff_check || { echo "HANDOFF FAIL: the views do not read back"; exit 1; }
+	@echo "HANDOFF PASS: every view written and read back"
+
+# The views read back as a chip flow reads them: sta with the netlist,
+# the SPEF and SDC views, and the kit's Liberty as the flow reads it at
+# each corner. Nothing else from the block's build or sign-off is read.
+HANDOFF_CHECK = $(FLOW_LOGS)/handoff_check
+
+handoff_check:
+	mkdir -p $(HANDOFF_CHECK)
+	$(FLOW_ORFS) print-SLOW_LIB_FILES print-TYPICAL_LIB_FILES print-FAST_LIB_FILES > $(HANDOFF_CHECK)/liberty.txt \
+	  || { echo "HANDOFF CHECK FAIL: no Liberty lists from the flow"; exit 1; }
+	scripts/handoff_check.sh $(HANDOFF) $(HANDOFF_CHECK)
 
 # ==================================================================
 # Full sign-off (hours; outside CI)
