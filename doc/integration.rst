@@ -222,10 +222,38 @@ committed.
 | ``noctule_wcp_TT.spef``,     |                 |         | (``build/signoff/full/parasitics``),      |
 | ``noctule_wcp_FF.spef``      |                 |         | copied by ``make handoff``                |
 +------------------------------+-----------------+---------+-------------------------------------------+
-| ``sdc/func.sdc``,            | all             | both    | the committed constraints; ``func.sdc``   |
-| ``sdc/noctule_wcp.sdc``,     |                 |         | sources ``noctule_wcp.sdc`` beside it     |
-| ``sdc/shift.sdc``            |                 |         |                                           |
+| ``sdc/func.sdc``,            | SS, TT, FF      | each    | ``write_sdc`` (``flow/handoff_sdc.tcl``)  |
+| ``sdc/shift.sdc``            |                 |         | in a session that read the final          |
+|                              |                 |         | database, the three extractions and the   |
+|                              |                 |         | mode's committed constraints as sign-off  |
+|                              |                 |         | reads them                                |
 +------------------------------+-----------------+---------+-------------------------------------------+
+
+The SDC views need no file outside the hand-off folder. The committed
+constraints call the sign-off command's helper, which the views do not.
+Each port budget in a view counts from the clock pin of one register of
+its clock, named with ``-reference_pin`` on every ``set_input_delay`` and
+``set_output_delay``. ``make handoff`` picks that register on the
+signed-off database, in one session that holds SS, TT and FF, as the
+register whose clock arrival is nearest the mean arrival of all that
+clock's registers at every corner at once. Sign-off times each corner in a
+session of its own and picks the register nearest that corner's mean, so
+its reference register can change from corner to corner. Port paths timed
+with the views can therefore differ from sign-off's by a few picoseconds
+(3.6 ps at most on the database of run F11, setup at FF from
+``scan_in[6]``), while paths between registers are the same. The plain
+netlist leaves out the fill, decap and tap cells, which have no timing
+view, and the power netlist keeps them.
+
+``make handoff`` ends with ``make handoff_check``, which reads the
+hand-off folder alone in ``sta``, one session per mode and corner, with
+the kit's Liberty files of that corner: the netlist, the corner's SPEF and
+the mode's SDC view. It fails on any warning or error, a name in a view
+that matches nothing, a loaded net without parasitics, a view that reads
+another file, or a session that does not reach its end. On the database
+and extraction of run F11 it passed, with slacks within 3.6 ps of
+sign-off's, and it failed on a copy of the folder that held the old
+copied constraints (``runs/own_checks.rst``).
 
 10 Limits of the timing model
 =============================

@@ -111,10 +111,14 @@ export POST_DETAIL_PLACE_TCL         = $(NOCTULE_FLOW)/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 
-# Above the mean row density of the outline's cells after the flow (46%
-# in the base, 63% in the derivative)
+# Above the mean row density of the outline's cells after the flow (45%
+# in the base, 63% in the derivative). In the derivative the cells take 66%
+# of the free rows at placement, and a target of 0.70 spread every unit
+# evenly over the strip: long wires at global route, and 1,143 hold
+# buffers pushed cells up to 33 um (run K1, setup -241.7 ps). At 0.80 each
+# unit can pack and leave room beside it.
 ifeq ($(NOCTULE_OUTLINE),compact)
-export PLACE_DENSITY       = 0.70
+export PLACE_DENSITY       = 0.80
 else
 export PLACE_DENSITY       = 0.60
 endif

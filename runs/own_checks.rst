@@ -57,6 +57,17 @@ that it can fail.
    ``worst_paths.py``          a ``setup.rpt`` with a start point and no   exit 1: ``no path read``; with a slack
                                slack                                       line and no end point: ``slack without
                                                                            start or end point``
+   ``check_floorplan.tcl``,    copy of the compact outline's placed block  exit 1, seven failures: fixed status,
+   compact outline             (run K1) with ``u_history.hist0.u_lo``      orientation, flush, x ranges apart,
+                               turned to R90 and ``u_cov_store.cov0.u_lo`` channel -4.82 um (at least 14.70), rows
+                               unfixed and moved 40 um west                and cells inside halos
+                                                                           (``compact_first.rst`` section 3)
+   ``make handoff_check``      a copy of F11's hand-off folder whose       exit 2: ``HANDOFF CHECK FAIL: sdc/func.sdc
+                               ``sdc/`` holds the old copied constraints   reads another file``, and the same for
+                               (``func.sdc``, ``shift.sdc``,               ``noctule_wcp.sdc`` and ``shift.sdc``;
+                               ``noctule_wcp.sdc``)                        copies with an unmatched reference pin,
+                                                                           an SPEF without one loaded net, or a
+                                                                           missing view fail too
    ==========================  ==========================================  ==========================================
 
 The scan shift simulation passed on ``3_place.odb`` (Verilator and Icarus)

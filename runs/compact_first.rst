@@ -1,0 +1,175 @@
+==========================================================================
+Runs K1 and K2: the compact outline to global route, B1 and B2: the base
+==========================================================================
+
+The compact outline (specification section 8.6) was built with ``make ...
+OUTLINE=compact`` in the main checkout's build folder at the flow's 8
+threads, from synthesis to global route. Runs B1 and B2 rebuilt the base to
+global route in clean clones of the release commit and of the head, to
+show that the shared scripts still give the base's databases.
+
+1 Floorplan
+===========
+
+The first floorplan, at the plan's 65.7%, stopped in the stock macro
+placer, which checks every fixed macro against its default halo of 10 um:
+
+.. code-block:: text
+
+   [ERROR MPL-0006] Found macro that does not fit in the core.
+   Name: u_weight_store.wts.u_ram
+             |   Macro + Halos   |   Core
+      Height  |             66.80 |    65.34
+
+The derivative sets ``MACRO_PLACE_HALO`` to the keep-outs of the tap step
+(2 and 1 um). The core was then 242 rows tall (65.34 um), because the
+flow snaps the lower-left corner of the core up by 0.08 um before it
+counts rows (finding C4). At 65.6% the core is 243 rows:
+
+.. code-block:: text
+
+   [INFO IFP-0001] Added 243 rows of 7300 site asap7sc7p5t.
+   [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 396.238 67.719 ) um
+   [INFO IFP-0101] Core BBox: (  1.026  1.080 ) ( 395.226 66.690 ) um
+   [INFO IFP-0104] Effective utilization:                0.657
+   [INFO FLW-0904] Memory band 78.07 to 310.18 um, groups of 80.88 um, channel between them 35.18 um (at least 14.70).
+
+The die is 26,833 um2, under the goal of 27,000 um2. The first bands were
+the plan's estimate (15, 86, 218 and 75 um). The cells of each unit,
+measured on release 1.0's routed netlist, need 8, 69, 232 and 85 um at
+63% (specification section 8.6). With the plan's bands the solver band
+would hold 74% and the memory band 71%, above the placement target, so
+the bands were set from the measurement before any placement was judged.
+The placement of the plan's bands was stopped in global placement.
+
+2 Drop on the floorplan grid
+============================
+
+``make ir_floorplan OUTLINE=compact`` on the floorplan of the measured
+bands, with the planned 86.5 mW (36.5 mW of SRAMs, 50 mW of logic spread
+by area) and the bump map of the specification section 9.3 on the
+derivative's die (16 VDD and 14 VSS bumps):
+
+.. code-block:: text
+
+   net  worst_mv limit_mv      pct result
+   VDD     10.96    21.00     1.57   pass
+   VSS     13.59    21.00     1.94   pass
+
+Both rails are more than 0.3 points below 3%, so M8 and M9 keep the base's
+straps. The plan estimated 2.1% and 2.4% by scaling with power density.
+``make power_sources_update OUTLINE=compact`` wrote the feed points of
+this floorplan into ``signoff/noctule_wcp_compact.power.toml``, and
+``make power_sources_check OUTLINE=compact`` passes.
+
+3 Floorplan check
+=================
+
+``make floorplan_check OUTLINE=compact`` held K1's placed block to the
+derivative's targets and passed: utilization 65.7% (16,996 of 25,863 um2),
+aspect 6.01:1, ten macros upright and fixed, each flush with a long edge
+and on an x range of its own, 35.18 um between the history and covariance
+groups, no row and no cell inside a macro's keep-out, 411 pins on their
+edges, no signal above M7, eight chains with all 8,834 scan flops.
+
+The same check on a copy of that block with ``u_history.hist0.u_lo``
+turned to R90 and ``u_cov_store.cov0.u_lo`` unfixed and moved 40 um west
+failed, as it must:
+
+.. code-block:: text
+
+   FAIL  macro fixed                  u_cov_store.cov0.u_lo PLACED
+   FAIL  macro orientation            u_history.hist0.u_lo R90
+   FAIL  macro flush with long edge   u_history.hist0.u_lo gap north 25.298 south 23.592 um
+   FAIL  macro x ranges apart         1 overlapping u_cov_store.cov0.u_lo/u_history.hist1.u_hi
+   FAIL  channel between groups       -4.82 um between history and covariance (at least 14.70)
+   FAIL  rows outside macro halos     231 row segments inside a halo of 2.0 x 1.0 um
+   FAIL  cells outside macro halos    7605 inside _070877_ _071226_ _071237_ _071466_
+   FAIL: 7 floorplan check(s)
+
+4 Run K1: placement density 0.70
+================================
+
+K1 placed at a density target of 0.70, above the mean row density after
+the flow (63%). Global placement reported
+
+.. code-block:: text
+
+   [INFO GPL-1002] Placed Cell Area            10652.5179
+   [INFO GPL-1003] Available Free Area         16192.9562
+   [INFO GPL-1004] Minimum Feasible Density        0.6600 (cell_area / free_area)
+
+so the cells already take 66% of the free rows at placement, and a
+target of 0.70 leaves the placer almost no room to pack a unit together.
+The picture of K1 shows every unit spread thin over the strip.
+
+.. code-block:: text
+
+   Stage                 Setup WNS    Hold WNS     Notes
+   Detailed placement    -3.3 ps      n/a          TNS -27.9 ps
+   Tree step             -0.1 ps      +5.0 ps      3,845 hold buffers; widest leaf 44.8 um
+   Global route, first   -191.9 ps    -102.0 ps    0 overflow, 28.4% of the tracks (base 21.4%)
+   After setup repair    -46.1 ps     n/a          u_solver.u_cmac.u_mul_im.high_part[18]
+   After hold repair     n/a          +10.0 ps     1,143 hold buffers
+   Second global route   -241.7 ps    +5.9 ps      TNS -11.24 ns
+
+The outline passed the judgement's first half: no overflow, and setup
+after the tree within 5% of the period. After the global-route repair the
+detailed placement had to make room for 1,143 hold buffers in rows 69%
+full, and moved cells up to 32.9 um (HPWL +4%). The worst paths then ran
+through long wires on small drivers in the SRS ingest:
+
+.. code-block:: text
+
+   Endpoint                                       Slack
+   u_srs_ingest.read_ptr[0]$_SDFFE_PN0P_/D        -241.68
+   u_srs_ingest.read_ptr[1]$_SDFFE_PN0P_/D        -199.77
+   u_srs_ingest.u_gate.u_icg/ENA                  -194.21
+   u_srs_ingest.newest[0][0]$_SDFFCE_PN0P_/D      -100.19
+
+   u_srs_ingest.in_valid$_SDFF_PN0_/QN  (SDFHx1)      62.7   760.0
+   hold14863/Y                          (BUFx2)       32.8   792.8
+   place9752/Y                          (BUFx3, 39.3 fF) 50.4   843.2
+   _089680_/Y                           (INVx2, 39.5 fF) 153.6  996.7
+   place9747/Y                          (BUFx2, 25.0 fF) 235.8 1232.6
+   _136171_/Y                           (OR5x2, 33.0 fF) 148.0 1380.6
+   u_srs_ingest.u_gate.u_icg/ENA        (wire)        85.8  1466.4
+
+K1 was not routed in detail, since timing was not nearly met. The cause
+is the placement density target, set for K2 to 0.80: each unit can then
+pack into 82% of the free rows around it and leave room for the repair's
+buffers beside it. The congestion reports of the router's iterations named
+the two mouths of the channel between the groups (x = 174 and 217 um,
+y = 44 to 55 um) as the first to fill, each over by one track before the
+extra iterations cleared them.
+
+A second ``make`` that was started on the same results folder while K1
+ran (the floorplan check, whose target builds global placement first)
+built global placement again under it. Its result equalled K1's byte for
+byte, and K1 was restarted from its saved placement.
+
+5 Runs B1 and B2: the base from clean clones
+============================================
+
+B1 is ``make global_route`` in a clean clone of the release commit 818de91
+(tag ``v1.0``), and B2 the same in a clean clone of 0e2596d, the commit
+that made the shared scripts take the derivative's values. Both ran at 8
+threads with empty build folders.
+
+.. code-block:: text
+
+   Result                    B2 against B1
+   1_synth.odb               same bytes
+   2_floorplan.odb           same bytes
+   3_place.odb               same bytes
+   4_cts.odb                 same bytes
+   scan_chains.txt           same bytes
+   5_1_grt.odb               88 bytes shorter; its DEF (cells, nets, pins) is the
+                             same file, with the same 721,032 route guides
+   5_1_grt.log               same lines but the last (run time and memory)
+   1_2_yosys.v               same but the source paths, which name the clone
+
+The base's floorplan log now also prints ``FLW-0904 ... channel between
+them 14.64 um (at least 4.00)``, its old fit check written as a channel.
+The routed and final databases of the base were not compared in this
+session.
