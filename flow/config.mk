@@ -116,9 +116,11 @@ export IO_PLACER_V                   = M5
 # of the free rows at placement, and a target of 0.70 spread every unit
 # evenly over the strip: long wires at global route, and 1,143 hold
 # buffers pushed cells up to 33 um (run K1, setup -241.7 ps). At 0.80 each
-# unit can pack and leave room beside it.
+# unit packed (setup +19.5 ps after placement), but three hold buffers
+# found no free site within 27 um at global route (run K2, DPL-0036).
+# 0.75 leaves a quarter of each unit's rows free.
 ifeq ($(NOCTULE_OUTLINE),compact)
-export PLACE_DENSITY       = 0.80
+export PLACE_DENSITY       = 0.75
 else
 export PLACE_DENSITY       = 0.60
 endif
@@ -135,6 +137,13 @@ export POST_CTS_TCL           = $(NOCTULE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# The compact outline repairs hold at global route only, and swaps Vt
+# there after the hold buffers are legalized (post_cts.tcl, grt_repair.tcl).
+ifeq ($(NOCTULE_OUTLINE),compact)
+export NOCTULE_CTS_HOLD       = 0
+export NOCTULE_GRT_RECOVER    = 1
+endif
 
 # ==================================================================
 # Routing

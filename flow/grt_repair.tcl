@@ -19,6 +19,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 
 detailed_placement
 check_placement -verbose
 
+# In the compact outline the legalization of the hold buffers moves
+# their neighbours far enough to lose the setup repair (run K1: -46.1 ps
+# after repair, -241.7 ps after legalization). Swaps between masters of
+# one footprint take part of it back without moving a cell.
+if {[info exists ::env(NOCTULE_GRT_RECOVER)] && $::env(NOCTULE_GRT_RECOVER)} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 20 -max_iterations 600 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose
+}
+
 # Run R1 added 3,700 buffers here, and the incremental route that
 # followed ended in local overflow; the hold buffers are now added at the
 # clock tree, and a few hundred remain for this repair. Should the

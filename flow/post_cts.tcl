@@ -497,7 +497,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Setup stalls within a few hundred moves on the clock gate enables that
 # the tree makes short, so setup gets a bound and hold runs after it.
 repair_timing -setup -repair_tns 20 -max_iterations 400 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
+
+# In the compact outline hold waits for global route. Repaired here on
+# placement estimates, it took 3,845 and 3,888 buffers in runs K1 and K2,
+# whose legalization in rows two thirds full moved cells up to 41 um.
+if {![info exists ::env(NOCTULE_CTS_HOLD)] || $::env(NOCTULE_CTS_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
