@@ -70,7 +70,7 @@ proc write_power_sources {block path {title noctule_wcp.power.toml}} {
   set die [$block getDieArea]
   set fh [open $path w]
   puts $fh "# ------------------------------------------------------------------"
-  puts $fh [format "# %-24s Supply bumps as sign-off feed points" $title]
+  puts $fh [format "# %-23s Supply bumps as sign-off feed points" $title]
   puts $fh "# ------------------------------------------------------------------"
   puts $fh ""
   puts $fh "# Generated file: written by flow/power_sources.tcl (make power_sources)"
