@@ -33,8 +33,21 @@ and ``signoff run --release`` on its database passed too. F13 rebuilt the
 same placed, routed and final databases byte for byte, and the README's
 figures are F13's.
 
-2 Contents
-==========
+2 Release 1.1, in preparation
+=============================
+
+Release 1.1 is not made. It is to add the compact derivative of the block
+(``OUTLINE=compact``, specification section 8.6) beside the base, which
+stays the default build and keeps release 1.0's databases, and hand-off
+SDC views that need no file outside the hand-off folder. It is made when
+one clean-clone ``make signoff`` of each outline on one commit gives
+``SIGNOFF PASS noctule_wcp-compact`` and ``SIGNOFF PASS noctule_wcp``,
+with every own check and hand-off view, and ``signoff run --release``
+passes on the database of each. The state of the work is in the README
+and in ``runs/compact_first.rst``.
+
+3 Contents of release 1.0
+=========================
 
 The release is the commit and what ``make signoff`` rebuilds from it, none
 of which is committed:

@@ -1,6 +1,6 @@
-==========================================================================
-Runs K1 and K2: the compact outline to global route, B1 and B2: the base
-==========================================================================
+==============================================================================
+Runs K1 to K3: the compact outline to global route, B1 and B2: the base
+==============================================================================
 
 The compact outline (specification section 8.6) was built with ``make ...
 OUTLINE=compact`` in the main checkout's build folder at the flow's 8
@@ -148,7 +148,95 @@ ran (the floorplan check, whose target builds global placement first)
 built global placement again under it. Its result equalled K1's byte for
 byte, and K1 was restarted from its saved placement.
 
-5 Runs B1 and B2: the base from clean clones
+5 Run K2: placement density 0.80
+================================
+
+K2 (commit f7b6a17) changed only the density target. Each unit packed
+into about 80% of the rows around it, and placement closed with margin,
+but the tree step's hold buffers and those of global route found less
+room beside the units.
+
+.. code-block:: text
+
+   Stage                 Setup WNS    Hold WNS     Notes
+   Detailed placement    +19.5 ps     n/a          TNS 0, HPWL 333,100 um (K1 365,184)
+   Tree step             -10.3 ps     +5.2 ps      3,888 hold buffers, cells moved up to 41.1 um
+                                                   (HPWL +7%); widest leaf 44.7 um
+   Global route, first   -239.2 ps    -78.6 ps     0 overflow, 26.3% of the tracks
+   After setup repair    +0.3 ps      n/a
+   After hold repair     n/a          +10.0 ps     1,164 hold buffers
+
+   [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+   [INFO DPL-0035]  hold14335
+   [INFO DPL-0035]  hold14458
+   [INFO DPL-0035]  hold14388
+   [ERROR DPL-0036] Detailed placement failed.
+
+The legalizer searches 500 sites and 100 rows each way, about 27 um, and
+found no free site for three hold buffers in the packed ingest. The stage
+wrote no database. ``signoff run signoff/noctule_wcp_compact.toml
+--early`` on K2's global placement passed (lock, placement, exceptions,
+constrained and sdc; 46,360 timed endpoints, one exception). In both
+runs most hold buffers came from the tree
+step, which repairs hold on placement estimates (3,845 and 3,888), while
+the base ends its tree step with 39 and repairs the rest at global route
+(1,144 in run B1). In both runs, too, the setup repair at global route
+held until the hold buffers were legalized.
+
+6 Run K3: density 0.75, hold at global route only
+=================================================
+
+K3 (commit 1b32499) takes the three fixes that K1 and K2 support: a
+density target of 0.75, between the spread of K1 and the packing of K2;
+no hold repair in the tree step of the derivative, so that hold is
+repaired once, on global-route parasitics, as the base in effect does;
+and after the legalization of the hold buffers, a setup repair that only
+swaps masters of one footprint (Vt), which moves no cell. The base reads
+none of the new settings.
+
+The tree step of K3 gave setup +0.2 ps and, without repair, hold -93.6 ps
+on placement estimates (widest leaf 44.7 um). The first global route had
+no overflow (26.3% of the tracks), and the global-route parasitics read
+setup -323.3 ps and hold -342.2 ps, on 2,745 hold endpoints, the worst in
+the ingest's skid buffer (``u_srs_ingest.fifo_data``). The setup repair
+stopped at -62.5 ps (``u_srs_ingest.srs_tready``). K3_FINAL
+
+7 Diagnosis: the ingest's gated clock tree
+==========================================
+
+The hold paths that cost K1 and K2 their thousands of buffers, and that
+K3 reads at -342 ps, run from the ungated port registers of the ingest
+into its gated registers. The fast-corner hold path into
+``u_srs_ingest.fifo_data[1][121]`` on K1's global-route database, with
+global-route parasitics, shows why:
+
+.. code-block:: text
+
+   launch, ungated                          capture, gated
+   clk_free_leaf_buffer_10   398.4          u_srs_ingest.u_gate.u_icg/GCLK       336.0
+   clkbuf_1_0__f_clk_free_leaf_10  427.5    clkbuf_0_u_srs_ingest.gclk           374.7
+   in_data[121]/CLK          428.3          clkbuf_1_1_0_u_srs_ingest.gclk       400.6  (17 loads, 70.3 fF)
+                                            clkbuf_leaf_7_u_srs_ingest.gclk      527.1  (126.4 ps)
+                                            fifo_data[1][121]/CLK                528.9
+
+One branch of the ingest's gated tree drives 17 leaf buffers on a net of
+70 fF, and the slew that it leaves makes each leaf buffer take 126 ps at
+FF (167 ps on placement estimates). The gated registers then lie about
+100 ps after the port registers that feed them through one gate.
+
+The base's tree (F13) has the same branch, with 16 leaf buffers on 57.4
+fF and 122.6 ps in the leaf buffer, and reads -41.5 ps on that path on
+placement estimates (K1 -63.5 ps). With 39 hold buffers from its tree
+step, the base read -77 ps of hold at global route, and K3, with none,
+-342 ps. K3's placement picture
+(``runs/layout_compact.png``, flip-flops coloured by unit, the ingest's
+orange) shows the ingest's registers in two clusters about 130 um apart:
+one west of the history group, above the predictor, and one east of it,
+under the SRS pins, as in the base's picture. The next attempt
+splits that branch (more levels or leaf clusters in the ingest's gated
+tree) before judging the outline at global route again.
+
+8 Runs B1 and B2: the base from clean clones
 ============================================
 
 B1 is ``make global_route`` in a clean clone of the release commit 818de91
@@ -158,16 +246,30 @@ threads with empty build folders.
 
 .. code-block:: text
 
-   Result                    B2 against B1
-   1_synth.odb               same bytes
-   2_floorplan.odb           same bytes
-   3_place.odb               same bytes
-   4_cts.odb                 same bytes
-   scan_chains.txt           same bytes
-   5_1_grt.odb               88 bytes shorter; its DEF (cells, nets, pins) is the
-                             same file, with the same 721,032 route guides
-   5_1_grt.log               same lines but the last (run time and memory)
-   1_2_yosys.v               same but the source paths, which name the clone
+   Result                    B2 against B1 and F13
+   1_synth.odb               same bytes as both
+   2_floorplan.odb           same bytes as both
+   3_place.odb               same bytes as both
+   4_cts.odb                 same bytes as both
+   scan_chains.txt           same bytes as both
+   5_1_grt.odb               differs from both; B1's and B2's DEF (cells, nets,
+                             pins) are the same file, with the same 721,032
+                             route guides
+   5_1_grt.log               same lines as B1's but the last (run time and memory)
+   1_2_yosys.v               same as B1's but the source paths, which name the clone
+
+The global-route database is not repeatable byte for byte: those of F12
+and F13, which routed to the same bytes, differ from each other too.
+F13's databases are those of its build folder, which was kept.
+
+B2 then ran ``make route`` in the same clone. Its detailed route repeats
+F13's line for line (every iteration's violation count, and 0 violations
+at the end), and the routed block written as DEF is F13's byte for byte,
+but 261 bytes of the routed database differ from F13's, in three places.
+F12 and F13 had routed to the same bytes from global-route databases that
+differed. The ECO, Vt recovery and final stages of the base were not run
+in this session, so the final database of the head's scripts is not yet
+compared with F13's.
 
 The base's floorplan log now also prints ``FLW-0904 ... channel between
 them 14.64 um (at least 4.00)``, its old fit check written as a channel.
