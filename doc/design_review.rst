@@ -208,7 +208,7 @@ C4 are its findings. Row H1 is a fault of release 1.0's hand-off views.
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | C2  | serious  | The mean row density is 63%, not 59%,    | Density restated at 63% with the       | global route of the derivative  |
 |     |          | once the keep-outs (1,235 um2) are taken | keep-outs taken; bands sized by their  | (overflow, congestion map)      |
-|     |          | from the rows. It is above               | cells; ``PLACE_DENSITY`` 0.70 in the   |                                 |
+|     |          | from the rows. It is above               | cells; ``PLACE_DENSITY`` 0.75 in the   |                                 |
 |     |          | ``PLACE_DENSITY`` 0.60, and with the     | derivative.                            |                                 |
 |     |          | base's bands the memory band's cells     |                                        |                                 |
 |     |          | need 105% of its rows.                   |                                        |                                 |

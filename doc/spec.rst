@@ -1159,7 +1159,16 @@ um, at least release 1.0's 14.7 um), and a quarter lies at each end. The
 floorplan script stops when the channel is under 14.7 um, and the floorplan
 check tests it again on the placed block. The bands place the macros and
 the pins only, and the cells are placed freely. The placement density
-target is 0.70, above the mean row density of 63%.
+target is 0.75, above the mean row density of 63%. At 0.70 every unit
+spread over the strip, and at 0.80 the packed units left no site for
+their hold buffers.
+
+The cells take two thirds of the free rows, so the derivative's flow
+makes room for repair in two ways. Hold is repaired once, on the
+global-route parasitics, and not also on the placement estimates of the
+tree step. After the hold buffers are legalized, setup is repaired by
+swaps between masters of one footprint, which move no cell. The outline
+does not yet close at global route (``runs/compact_first.rst``).
 
 The macros keep the placement rules of the base (upright in R0 or MY, flush
 with a long edge, each on an x range of its own, pairs back to back with

@@ -1,5 +1,5 @@
 ==============================================================================
-Runs K1 to K3: the compact outline to global route, B1 and B2: the base
+Runs K1 to K4: the compact outline to global route, B1 and B2: the base
 ==============================================================================
 
 The compact outline (specification section 8.6) was built with ``make ...
@@ -199,7 +199,24 @@ on placement estimates (widest leaf 44.7 um). The first global route had
 no overflow (26.3% of the tracks), and the global-route parasitics read
 setup -323.3 ps and hold -342.2 ps, on 2,745 hold endpoints, the worst in
 the ingest's skid buffer (``u_srs_ingest.fifo_data``). The setup repair
-stopped at -62.5 ps (``u_srs_ingest.srs_tready``). K3_FINAL
+stopped at -62.5 ps (``u_srs_ingest.srs_tready``). The hold repair then
+left its worst endpoint (``u_srs_ingest.fifo_data[1][29]``) at -307.3 ps
+from its 100th iteration to its 430th, while its 543 buffers took hold
+TNS from -116.6 to -59.1 ns, and the run was stopped there as not
+converging. It wrote no database.
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+          30 |       0 |     173 |            0 |    +0.1% | -329.736 | -116562.180 | u_srs_ingest.fifo_data[1][121]$_DFFE_PP_/D
+         120 |       0 |     781 |            0 |    +0.3% | -307.349 | -97265.375 | u_srs_ingest.fifo_data[1][29]$_DFFE_PP_/D
+         430 |       1 |     543 |            0 |    +0.7% | -307.349 | -59115.910 | u_srs_ingest.fifo_data[1][29]$_DFFE_PP_/D
+
+None of the three runs meets the judgement at global route. K1 is the only
+one with a global-route database (setup -241.7 ps, hold +5.9 ps, no
+overflow), and K2 came nearest on setup (+0.3 ps after its setup repair)
+before legalization stopped it. Each was limited by hold buffering, and
+K3 shows the paths that need it.
 
 7 Diagnosis: the ingest's gated clock tree
 ==========================================
@@ -235,6 +252,16 @@ one west of the history group, above the predictor, and one east of it,
 under the SRS pins, as in the base's picture. The next attempt
 splits that branch (more levels or leaf clusters in the ingest's gated
 tree) before judging the outline at global route again.
+
+A trial of that, K4, set ``CTS_BUF_DISTANCE`` to 60 um for the
+derivative and ran the tree step again on K3's placement. The tree
+builder put no buffer on that branch: on K4's tree it drives 15 leaf
+buffers on 74.9 fF, the leaf buffer takes 166.7 ps at FF on placement
+estimates, and the path reads -100.7 ps (K1 -63.5 ps). BUFx24 leaf
+buffers have 2.27 fF inputs, so about 41 fF of the branch is wire. K4 was
+stopped after its tree step (setup -23.6 ps, hold -84.5 ps), and the
+setting was not kept. The branch needs leaf buffers placed by the flow
+itself, as the tree step already does for wide leaves.
 
 8 Runs B1 and B2: the base from clean clones
 ============================================

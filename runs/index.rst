@@ -54,9 +54,27 @@ propagated clocks from the tree on.
    F11     4b848f8    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
    F12     80b0c82    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
    F13     818de91    1       full sign-off       +12.8     0          +10.1     0         0      80,420 (10,580)     ``route_seventh.rst``
+   B1      818de91    1       global route        -17.6     -0.162     -2.5      0         n/a    same as F13         ``compact_first.rst``
+   B2      0e2596d    1       global route        -17.6     -0.162     -2.5      0         n/a    same as F13         ``compact_first.rst``
+   K1      0e2596d    1       global route        -241.7    -11.24     +5.9      0         n/a    80,819; 26,833 die  ``compact_first.rst``
+   K2      f7b6a17    1       global route        +0.3      n/a        +10.0     0         n/a    stopped, DPL-0036   ``compact_first.rst``
+   E4      f7b6a17    1       early sign-off      n/a       n/a        n/a       n/a       n/a    n/a                 ``compact_first.rst``
+   K3      1b32499    1       global route        -62.5     n/a        -307.3    0         n/a    stopped in repair   ``compact_first.rst``
+   K4      1b32499*   1       clock tree          -23.6     n/a        -84.5     n/a       n/a    n/a                 ``compact_first.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
+B1, B2 and K1 to K3 are in ``compact_first.rst``: B1 and B2 rebuilt the
+base to global route in clean clones of the release commit and of
+0e2596d (their figures are the global-route repair's last, as F13's),
+and B2 then routed it in detail. K1 to K3 are the compact outline in the
+main build folder; K1's figures are those after its second global route,
+K2's are its setup repair's last and its hold repair's last before
+legalization stopped the stage, and K3's are its setup repair's last and its hold repair's last when
+it was stopped. K4 (marked ``*``) ran the tree step of 1b32499 with
+``CTS_BUF_DISTANCE`` set to 60 um, a setting that was not kept. E4 is
+``signoff run --early`` of the compact configuration on K2's global
+placement (5 checks passed).
 F11 is ``make signoff`` in a clean clone of 4b848f8, stopped by the end
 of a session in its ECO's second pass and resumed in the same build from
 the first pass's result; its figures are sign-off's (verdict FAIL on

@@ -59,9 +59,9 @@ that it can fail.
                                                                            start or end point``
    ``check_floorplan.tcl``,    copy of the compact outline's placed block  exit 1, seven failures: fixed status,
    compact outline             (run K1) with ``u_history.hist0.u_lo``      orientation, flush, x ranges apart,
-                               turned to R90 and ``u_cov_store.cov0.u_lo`` channel -4.82 um (at least 14.70), rows
-                               unfixed and moved 40 um west                and cells inside halos
-                                                                           (``compact_first.rst`` section 3)
+                               turned to R90, and                          channel -4.82 um (at least 14.70), rows
+                               ``u_cov_store.cov0.u_lo`` unfixed and       and cells inside halos
+                               moved 40 um west                            (``compact_first.rst`` section 3)
    ``make handoff_check``      a copy of F11's hand-off folder whose       exit 2: ``HANDOFF CHECK FAIL: sdc/func.sdc
                                ``sdc/`` holds the old copied constraints   reads another file``, and the same for
                                (``func.sdc``, ``shift.sdc``,               ``noctule_wcp.sdc`` and ``shift.sdc``;

@@ -11,82 +11,103 @@ and about 80,000 placed cells.
 
 ![Routed block](runs/layout.png)
 
-The final block of runs F12 (commit 80b0c82) and F13 (release commit
-818de91, tag `v1.0`), whose databases are the same bytes:
+The base outline's final block of runs F12 (commit 80b0c82) and F13
+(release commit 818de91, tag `v1.0`), whose databases are the same bytes:
 routed, ECO-repaired and returned to its Vt mix, 442.7 x 73.7 um core: SRAM macros in black,
 flip-flops coloured by unit (predictor red, history magenta, ingest
 orange, update green, solver blue), other cells grey.
 
+The compact outline's placement, run K3, is drawn the same way in
+`runs/layout_compact.png`.
+
 ## Status
 
-The block is **signed off and released**. Run F13, `make signoff` in a
-clean clone of the release commit 818de91 (tag `v1.0`) beside the locked
-limits, with an empty build folder and an empty HOME at the pinned 8
-threads, gave `SIGNOFF PASS noctule_wcp: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`, with the lock compared and
-`signoff/pending` empty. The same run wrote every hand-off view (HANDOFF
-PASS) and passed every own check on its final database, and `signoff run
---release` on that database gave SIGNOFF PASS (`runs/route_seventh.rst`
-section 11).
+Release 1.0 (tag `v1.0`, commit 818de91) is the signed-off release, on
+the base outline of requirement 13. Run F13, `make signoff` in a clean
+clone of the release commit beside the locked limits, with an empty build
+folder and an empty HOME at the pinned 8 threads, gave `SIGNOFF PASS
+noctule_wcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with the lock compared and nothing pending, wrote every hand-off
+view and passed every own check (`runs/route_seventh.rst` section 11).
+`signoff run --release` on its database passed too.
 
-- F13 repeats run F12 (commit 80b0c82, section 10), which first signed the
-  block off: the placed, routed and final databases, the timing views, the
-  LEF and the netlists are the same bytes, and 94 of the 96 figures of
-  sign-off's report are equal. The other two are a simulation's run time
-  and the mutants' share, because sign-off drew one different mutant on
-  the same sources (28 of 30 caught in F13, 29 of 30 in F12 and in F13's
-  release run; the survivor is examined in `runs/mutants.rst`). F11 and F12's records (Vt recovery
-  before and after, leakage, worst paths of each mode, `scan_en` paths,
-  sections 8 to 10) stand for F13.
-- Closed: the specification, the bit-exact model, the RTL (frozen, with one
-  later change for timing, `runs/rtl_freeze.rst`), the bench with coverage
-  and mutants (also in CI), the size check, floorplan, grid, placement,
-  routing, DRC, LVS, equivalence, the proof against the RTL, the gate-level
-  bench, crossings, setup and hold in both modes at every corner (`scan_en`
-  timed in the shift mode), port register skew, clock-pin and signal slew,
-  power and drop on the workload, the goals, the record figures, the
-  hand-off views, the scan shift simulation, the own clock check and the
-  Vt shares.
-- Estimates: every figure that rests on the SRAM views (their
-  typical-only timing, abstract layout and the specification's power
-  figures), the drop, which rests on an assumed bump map
-  (`doc/integration.rst` section 7), and every margin, which is taken on
-  the kit's typical wire RC at every corner (specification section 7).
-- Open: nothing in `signoff/pending`.
+Main holds release 1.1 in preparation, which is not released:
+
+- The compact derivative, built with `OUTLINE=compact`: the same netlist,
+  ports, pin edges, clocks, modes, constraints, limits and bench in a
+  396.2 x 67.7 um die (26,833 um2 against the goal of 27,000 um2), with
+  its own sign-off configuration (`signoff/noctule_wcp_compact.toml`,
+  `noctule_wcp-compact`), feed points and floorplan targets (specification
+  section 8.6). Three runs (K1 to K3) took it to global route with no
+  overflow, and none met the timing there: the hold paths from the
+  ingest's ungated port registers into its gated tree need thousands of
+  hold buffers, whose legalization in rows two thirds full undoes the
+  setup repair or finds no site (`runs/compact_first.rst`, the diagnosis
+  in section 7; a fourth trial, K4, tried a tree setting against it and
+  was stopped after the tree step). It has not been routed in detail, and
+  no sign-off of it has run; `signoff/pending` lists it.
+- Hand-off SDC views that stand alone (`make handoff` with
+  `make handoff_check`), in place of copies of the committed constraints,
+  which sourced the sign-off command's helper. Tested on the database and
+  extraction of run F11.
+- The shared flow scripts take the outline's values through variables.
+  Clean-clone builds of the release commit (B1) and of 0e2596d (B2), the
+  commit that brought the variables, gave the base's synthesized,
+  floorplan, placed and tree databases byte for byte as F13 did. B2's
+  detailed route repeats F13's log line for line and writes the same
+  DEF, though 261 bytes of its database differ. The later changes to
+  shared scripts (1b32499, e33028d) act only in the derivative or on a
+  generated file's header. CI's global placement of the base at
+  e33028d (run ci9) is F13's byte for byte.
+
+Closed for the base: everything of release 1.0 (specification, model,
+RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
+equivalence, timing in both modes at every corner, power and drop, the
+goals, the hand-off views and the own checks). Open: the timing of the
+compact outline at global route and every stage after it, its sign-off,
+a clean-clone `make signoff` of each outline on one commit (the base's
+ECO, Vt recovery and final stages have not been rebuilt with the head's
+scripts), and the tag `v1.1`. Figures that
+rest on the SRAM views (typical-only timing, abstract layout, the
+specification's power figures), the drop (assumed bump map) and every
+margin (typical wire RC at every corner, specification section 7) are
+estimates.
 
 ## Targets and results
 
-Each figure names the run and the commit that produced it. Figures that rest
-on the typical-only SRAM views (their timing, their abstract layout, their
-power by the specification's estimates) are estimates. The figures are
-sign-off's own on the final database of run F13 (release commit 818de91),
-which equal those of runs F12 and F11 but for the mutants' share.
+Each figure names its run and commit. The base figures are sign-off's own
+on the final database of run F13 (release commit 818de91). The compact
+figures are the flow's, at the stage named, since no sign-off of the
+derivative has run. Figures that rest on the typical-only SRAM views
+(their timing, their abstract layout, their power by the specification's
+estimates) are estimates.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +12.8 ps in `func` (covariance update MAC); `shift` +4,979.7 ps at 10 ns (`scan_en` to SE) | F13, 818de91 |
-| Hold at SS, TT and FF | slack >= 0 | +10.1 ps at FF, +20.7 ps at TT, +35.3 ps at SS | F13, 818de91 |
-| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F13, 818de91 |
-| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F13, 818de91 |
-| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, F13, 818de91 |
-| Placed cells | requirement's estimate about 48,000; corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F13, 818de91 |
-| Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F13, 818de91 |
-| Die area | <= 34,100 um2 | 33,723 um2 (444.8 x 75.8 um) | F13, 818de91 |
-| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F13, 818de91 |
-| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F13, 818de91 |
-| Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F13, 818de91 |
-| Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F13, 818de91 |
-| Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F13, 818de91 |
-| Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F13, 818de91 |
-| Power on the workload | per-macro limits of the specification | 59.97 mW at TT (clock 5.96, SRAMs 44.48, leakage 1.41), estimate | F13, 818de91 |
-| Static IR drop per rail | <= 3% (21 mV) | VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV), on the assumed bump map; estimate | F13, 818de91 |
-| Utilization and aspect | 52%, about 6:1 | 52.1%, 6.01:1 (443.0 x 73.7 um core) | P4, 4d38dc0 |
-| Bench on RTL | every run passes | 16 of 16 items | F13, 818de91 |
-| Coverage | 90% lines and branches | 99.66%, 99.27% | F13, 818de91 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (F12: 29 of 30; survivors in `runs/mutants.rst`) | F13, 818de91 |
-| Equivalence, gate-level bench | pass | pass | F13, 818de91 |
-| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F13, 818de91 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared, nothing pending | F13, 818de91 |
+| Target | Required | Base (release 1.0) | Run, commit | Compact | Run, commit |
+|---|---|---|---|---|---|
+| Die area | base <= 34,100 um2; compact <= 27,000 um2 | 33,723 um2 (444.8 x 75.8 um) | F13, 818de91 | 26,833 um2 (396.2 x 67.7 um), floorplan | K1 to K3, 0e2596d |
+| Utilization and aspect | base 52%, about 6:1; compact its own (specification section 8.6) | 52.1%, 6.01:1 (443.0 x 73.7 um core) | P4, 4d38dc0 | 65.7%, 6.01:1 (394.2 x 65.61 um core, 243 rows) | K1 to K3, 0e2596d |
+| Channel between the memory groups | compact >= 14.7 um | 14.64 um | B2, 0e2596d | 35.18 um | K1 to K3, 0e2596d |
+| Clock at SS, 0.63 V, 100 C | 941 ps, setup slack >= 0 | +12.8 ps in `func` (covariance update MAC); `shift` +4,979.7 ps at 10 ns (`scan_en` to SE) | F13, 818de91 | not met at global route: K1 -241.7 ps after its second global route; K2 +0.3 ps after setup repair (stage stopped, DPL-0036); K3 -62.5 ps after setup repair | K1 0e2596d, K2 f7b6a17, K3 1b32499 |
+| Hold at SS, TT and FF | slack >= 0 | +10.1 ps at FF, +20.7 ps at TT, +35.3 ps at SS | F13, 818de91 | K1 +5.9 ps at global route after 4,988 hold buffers; K3 without the tree step's buffers -307.3 ps in `u_srs_ingest.fifo_data` when its repair was stopped | K1 0e2596d, K3 1b32499 |
+| Static IR drop per rail | <= 3% (21 mV) | VDD 1.67% (11.7 mV), VSS 1.88% (13.1 mV) on the workload, assumed bump map; estimate | F13, 818de91 | VDD 1.57%, VSS 1.94% on the floorplan grid at the planned 86.5 mW; estimate | K1, 0e2596d |
+| Refresh of one user | <= 7,000 cycles | 5,795 cycles | bench workload, F13, 818de91 | same RTL and bench | |
+| Four users back to back | <= 28,000 cycles | 22,943 cycles | bench workload, F13, 818de91 | same RTL and bench | |
+| Prediction rate | <= 64 cycles a group (one lane) | 64 cycles a group | bench workload, F13, 818de91 | same RTL and bench | |
+| Placed cells | corrected plan about 80,000 (specification section 2.1) | 80,420 after routing, ECO and recovery | F13, 818de91 | 80,819 at global route | K1, 0e2596d |
+| Synthesized cells (size check ceiling) | <= 96,000 | 74,177 synthesized (69,799 logic cells) | F13, 818de91 | 74,177, the same netlist | K1, 0e2596d |
+| SLVT share | <= 32% of cells | 10.6% after recovery (12.7% before) | F13, 818de91 | not recovered yet | |
+| RVT share after recovery | >= 35% of cells | 75.0% (69.1% before) | F13, 818de91 | not recovered yet | |
+| Leakage before and after recovery | none (record of the recovery) | 1.417 -> 1.400 mW at TT, 2.215 -> 2.108 mW at SS (cells 0.128 -> 0.111 and 0.926 -> 0.819 mW; SRAMs 1.289 mW, estimate) | F13, 818de91 | not run | |
+| Port register skew | within 5% of the period of the mean | 39.3 ps of 47.05 ps at SS (clk), 1.7 ps of 94.1 ps (axil_clk) | F13, 818de91 | not run | |
+| Clock-pin slew | <= 60 ps at TT | 33.5 ps, 0 of 8,834 pins over | F13, 818de91 | not run; widest leaf 44.7 um after the tree step (limit 45 um) | K3, 1b32499 |
+| Signal slew | <= 320 ps | 0 pins over at every corner (worst 305.4 ps at SS) | F13, 818de91 | not run | |
+| Power on the workload | per-macro limits of the specification | 59.97 mW at TT (clock 5.96, SRAMs 44.48, leakage 1.41), estimate | F13, 818de91 | not run | |
+| Bench on RTL | every run passes | 16 of 16 items | F13, 818de91 | same RTL and bench | |
+| Coverage | 90% lines and branches | 99.66%, 99.27% | F13, 818de91 | same RTL and bench | |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (F12: 29 of 30; survivors in `runs/mutants.rst`) | F13, 818de91 | same RTL and bench | |
+| Equivalence, gate-level bench | pass | pass | F13, 818de91 | not run | |
+| Proof against the RTL | pass | passes; 132 of 28,264 compare points rest on 20,000 random cycles | F13, 818de91 | not run | |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, lock compared, nothing pending | F13, 818de91 | not run; open in `signoff/pending` | |
 
 ## Layout of the repository
 
@@ -123,9 +144,15 @@ signoff/noctule_wcp.toml --only lock,design,bench,mutants,coverage`, runs the
 flow through global placement with `signoff run --early` on that database,
 holds the placed design to the floorplan, scan and Vt targets, and checks
 that the committed feed points are those of the floorplan
-(`power_sources_check`). `.ci/run` passed in a clean clone of the release commit 818de91 (tag
-`v1.0`) with an empty build folder and an empty HOME in 1,181 s (run ci7,
-alone on the machine).
+(`power_sources_check`). CI covers the base outline. The derivative's
+flow through global placement and its floorplan check add about ten
+minutes, beyond CI's 20-minute aim, so they run in its own `make
+signoff OUTLINE=compact` and by hand (`make floorplan_check
+OUTLINE=compact`). `.ci/run` passed in a clean clone of e33028d with an
+empty build folder and an empty HOME in 1,419 s, beside a place-and-route
+run of 8 threads (run ci9); on the release commit 818de91 it took 1,181 s
+alone (run ci7). Run ci8, on 1b32499, failed `power_sources_check` on one
+space in the generated file's header, which e33028d mended.
 
 `make signoff` builds the block from the RTL (synthesis, floorplan,
 placement, clock tree, global and detailed routing, the ECO stage, Vt
@@ -134,7 +161,14 @@ into `build/signoff/full`, writes the hand-off views into `build/handoff`
 from what sign-off judged (`make handoff`), and runs the own checks on the
 final database (`make own_checks`: four-state simulation, floorplan and
 scan, scan shift through every chain, clock skew and insertion, Vt shares).
-It exits with an error if any of them fails. Stage targets are `make synth`,
+It exits with an error if any of them fails. `make handoff` ends with
+`make handoff_check`, which reads the hand-off folder alone in `sta` at
+each mode and corner. Every target takes `OUTLINE=compact` for the
+derivative, which has its own results folder
+(`build/flow/results/asap7/noctule_wcp/compact`), sign-off output
+(`build/signoff/compact/full`) and hand-off folder
+(`build/handoff_compact`); `make signoff OUTLINE=compact` builds and signs
+it off from the RTL. Stage targets are `make synth`,
 `floorplan`, `place`, `cts`, `global_route`, `route`, `eco`, `vt_recover`
 and `final`; `make ir_floorplan` estimates the drop on the floorplan grid,
 `make vt_leakage` reports leakage before and after the Vt recovery,
