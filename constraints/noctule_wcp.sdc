@@ -100,7 +100,7 @@ set_output_delay {*}$axil_side -min 0   $axil_outputs
 # ==================================================================
 
 # scan_en has no case analysis here, so that the flow repairs the shift
-# paths too. The sign-off modes hold it at 0 or 1.
+# paths too. Sign-off's func mode holds it at 0, and shift leaves it free.
 set misc_inputs  [get_ports {rst_n scan_en scan_in[*]}]
 set misc_outputs [get_ports {scan_out[*]}]
 

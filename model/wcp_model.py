@@ -328,7 +328,7 @@ class WcpModel:
 
     def reset_core(self):
         self.newest = [0] * USERS
-        self.write_slot = [0] * USERS
+        self.write_slot = [1] * USERS
         self.depth = [0] * USERS
         self.mask = [0] * USERS
         self.cov = [None] * USERS

@@ -195,7 +195,9 @@ module wcp_srs_ingest (
       drop   <= 1'b0;
       for (int u = 0; u < 4; u++) begin
         mask[u]       <= 16'd0;
-        write_slot[u] <= 3'd0;
+        // The write slot starts after the newest, as after a commit, so
+        // that a prediction at depth 0 never holds a first occasion.
+        write_slot[u] <= 3'd1;
         newest[u]     <= 3'd0;
         depth[u]      <= 3'd0;
       end
