@@ -802,6 +802,39 @@ def commit_during_predict(case):
     case.wait_predictions()
     case.check_state()
 
+    # A zero prediction at depth 0 still latches four slots. The first
+    # occasion after a core reset must avoid them, so that all 16 beats are
+    # taken and the occasion commits while the prediction waits.
+    case.print("after core reset")
+    case.reset(core=CORE_RESET_MIN, axil=0)
+    case.command(OP_PRED_HOLD, 0, 0)
+    case.request(0)
+    case.wait_requests()
+    case.wait_cycles(4)
+    case.occasion(0)
+    case.wait_cycles(64)
+
+    # committed while held
+    case.read(USER_STATE, 1, 0xFFFFFF07)
+    case.read(STATUS, 1 << 3, 0x9)
+    case.read(DROP_COUNT, 0)
+    case.read(NOWEIGHTS_COUNT, 1)
+
+    # zero beats, then refresh
+    case.command(OP_PRED_HOLD, 0, ALL)
+    case.wait_predictions()
+    case.refresh_wait(0)
+    case.check_state()
+    case.request(0)
+    case.wait_predictions()
+
+    # second occasion, read with the first
+    case.occasion(0)
+    case.refresh_wait(0)
+    case.request(0)
+    case.wait_predictions()
+    case.check_state()
+
 
 def full_scale(case):
     case.start()
