@@ -134,20 +134,20 @@ command, and ``flow ...`` a script of the flow.
 |     |          | RTL written apart disagree or share the  |                                        |                                 |
 |     |          | fault.                                   |                                        |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
-| S3  | serious  | The 84 um tall 256x128 macros were to    | Macros stand upright only (R0, MY, MX, | ``flow floorplan check``        |
-|     |          | lie on their side in the 66 um strip.    | R180). Each 256x128 memory is built    |                                 |
-|     |          | ASAP7 is a FinFET process with fins and  | from two 256x64 halves in one wrapper, |                                 |
-|     |          | gates in one direction, so a rotated     | and every macro takes an x range of    |                                 |
-|     |          | SRAM cannot be made, although its        | its own. The floorplan script keeps    |                                 |
-|     |          | abstract passes placement, routing, DRC  | the four orientations.                 |                                 |
-|     |          | and LVS.                                 |                                        |                                 |
+| S3  | serious  | The 84 um tall 256x128 macros were to    | Macros stand upright only, in R0 or    | ``flow floorplan check``        |
+|     |          | lie on their side in the 66 um strip.    | MY. Each 256x128 memory is built from  |                                 |
+|     |          | ASAP7 is a FinFET process with fins and  | two 256x64 halves in one wrapper, and  |                                 |
+|     |          | gates in one direction, so a rotated     | every macro takes an x range of its    |                                 |
+|     |          | SRAM cannot be made, although its        | own. The floorplan script places every |                                 |
+|     |          | abstract passes placement, routing, DRC  | macro in R0 or MY, and the floorplan   |                                 |
+|     |          | and LVS.                                 | check accepts only these two.          |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+
 | S4  | moderate | After one clear, the ``axil_clk`` toggle | While either reset is active, the      | ``test=resets``,                |
 |     |          | and the core's copy are both 1. A reset  | core's copy is loaded from the toggle  | ``test=reset_phases``,          |
 |     |          | of ``axil_rst_n`` alone returns the      | and no command is issued. The          | ``test=status_clear``           |
-|     |          | toggle to 0, and the core performs a     | AXI4-Lite slave accepts nothing while  |                                 |
-|     |          | second clear that software never issued. | the core is in reset.                  |                                 |
-|     |          | A reset of ``rst_n`` alone does the      |                                        |                                 |
+|     |          | toggle to 0, and the core performs a     | AXI4-Lite slave accepts no new address |                                 |
+|     |          | second clear that software never issued. | from edge 5 or 6 of a core reset until |                                 |
+|     |          | A reset of ``rst_n`` alone does the      | it sees the reset end.                 |                                 |
 |     |          | reverse. After an even number of         |                                        |                                 |
 |     |          | commands both cases pass.                |                                        |                                 |
 +-----+----------+------------------------------------------+----------------------------------------+---------------------------------+

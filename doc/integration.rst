@@ -2,19 +2,20 @@
 Noctule-WCP integration notes
 ================================
 
-These notes describe the block for chip integration. The block is not
-signed off yet (section 11), and no release has been made; the views of
-section 9 are written by ``make signoff`` from the database that sign-off
-judged. Every figure that rests on the SRAM views is an estimate: their
-timing is typical-only (0.7 V) and derated by 10%, their layout is an
-abstract, and their power is the specification's estimate.
+These notes describe the block for chip integration. The block is signed
+off, and its release 1.0 is commit 818de91, which run F13 built from a clean
+checkout to SIGNOFF PASS (section 11). The views of section 9 are written
+by ``make signoff`` from the database that sign-off judged. Every figure
+that rests on the SRAM views is an estimate: their timing is typical-only
+(0.7 V) and derated by 10%, their layout is an abstract, and their power is
+the specification's estimate.
 
 1 Block
 =======
 
 ``noctule_wcp`` is one flat block on ASAP7 for the strip between the channel
 estimator and the precoder. Its die is 444.802 x 75.815 um (33,723 um2) and
-its core 443.0 x 73.7 um. SRS input comes in on the north long edge,
+its core 442.7 x 73.7 um. SRS input comes in on the north long edge,
 requests and predictions leave on the south long edge, and AXI4-Lite,
 clocks, resets and scan sit on the west short edge. Signals use M1 to M7.
 M8 and M9 carry power, and the block's supply pins (VDD, VSS) are its M9
@@ -30,11 +31,13 @@ database: for each port or bus its edge, its layer, the span of its pins
 along the edge (x from the west die edge on the north and south edges, y
 from the south die edge on the west edge) and its pin count. The table is
 committed as written from the final database of run F11 (commit 4b848f8),
-and is written again from the database of record. There, the SRS bus sits on M5 of the north edge at x = 237 to
-250 um, the request and prediction ports on M5 of the south edge (the
-prediction data at x = 87 to 99 um, the rest at x = 243 to 248 um), and
-the AXI4-Lite port, both clocks, both resets and scan on M4 of the west
-edge at y = 56 to 75 um.
+and is written again from the database of record. There, the SRS bus sits
+on M5 of the north edge at x = 237 to 250 um, with its valid and ready at
+x = 276.5 to 276.8 um. The request and prediction ports sit on M5 of the
+south edge (the prediction data at x = 87 to 99 um, the rest at x = 243 to
+248 um). The AXI4-Lite port, both clocks, both resets and scan sit on M4 of
+the west edge at y = 56 to 75 um, except for the read data and the scan
+chain inputs and outputs, which spread down to y = 1.5 um.
 
 3 Clocks
 ========

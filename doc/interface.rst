@@ -167,7 +167,8 @@ A request is transferred at a rising edge at which ``req_valid`` and
 ``req_ready`` is 1 while the predictor is idle and the core is out of reset.
 It falls in the cycle after a transfer and stays 0 until the last beat of
 that prediction has been transferred. The next request is accepted no
-earlier than the edge after that last beat.
+earlier than the edge after that last beat. ``req_valid`` and ``req_user``
+must hold until the request is transferred.
 
 4.3 AXI4-Lite
 -------------
@@ -179,17 +180,19 @@ The slave follows AXI4-Lite with a 12-bit byte address and 32-bit data.
 * It may accept the write address and write data in the same cycle or in
   different cycles. A master must not wait for one ready before raising the
   other valid.
-* A write takes effect at the edge at which the later of its address and data
-  is accepted. A read samples its register at the edge at which its address
-  is accepted.
+* A write takes effect at the ``axil_clk`` edge after the one at which the
+  later of its address and data is accepted. A read samples its register at
+  the ``axil_clk`` edge after the one at which its address is accepted.
 * ``wstrb``, ``awprot`` and ``arprot`` are ignored, and a write always
   replaces the whole word. Address bits 1:0 are ignored.
 * All responses are OKAY (``bresp`` and ``rresp`` = 0).
 * The response to a write of STATUS or COMMAND is sent only after the
   ``clk`` domain has acted on it, so a read issued after ``bvalid`` sees the
   result.
-* ``awready``, ``wready`` and ``arready`` are 0 while ``axil_rst_n`` is
-  asserted and while the core is in reset (section 7).
+* ``awready``, ``wready`` and ``arready`` are 0 from the second
+  ``axil_clk`` edge of an AXI4-Lite reset until it ends. In a core reset
+  the slave can accept a new address up to edge 5 or 6 of the reset, and
+  none after that until it sees the reset end (section 7.2).
 
 5 Operation
 ===========
@@ -202,14 +205,16 @@ a user, with ``tlast`` on the last. The groups may come in any order, and the
 beats of different users may be interleaved, because each user has a separate
 16-bit group mask and write slot. Each beat is written at its group's address
 and sets its group's bit. When a beat with ``tlast`` finds the user's mask
-full, the occasion is committed, the user's depth grows by one up to 5 and a
-refresh of the user is queued. Otherwise the occasion is dropped and counted.
-Either way the mask is cleared. An occasion is committed or dropped when its
-``tlast`` beat leaves the skid buffer, which for a beat that does not wait is
-within 8 cycles of its transfer.
+full, the occasion is committed and the user's depth grows by one up to 5.
+Otherwise the occasion is dropped and counted. Either way the mask is
+cleared. An occasion is committed or dropped when its ``tlast`` beat leaves
+the skid buffer, which for a beat that does not wait is within 8 cycles of
+its transfer. At the edge after a commit a refresh of the user is queued and
+USER_STATE bit 6 is set, so a beat of the user that leaves the skid buffer
+at that edge is still written, into the free write slot.
 
-``srs_tready`` is 0 in the cases listed below. A waiting beat blocks the
-beats of all users behind it.
+``srs_tready`` is 0 only in the cases listed below. A waiting beat blocks
+the beats of all users behind it.
 
 +--------------------------------------------------------+------------------------------------+
 | Cause                                                  | srs_tready returns to 1            |
@@ -217,30 +222,42 @@ beats of all users behind it.
 | The core is in reset.                                  | at edge r3 after the reset         |
 |                                                        | (section 7.4)                      |
 +--------------------------------------------------------+------------------------------------+
-| The skid buffer holds four beats, because the beat at  | once that update has read its last |
-| its head belongs to a user whose refresh is queued, or | history word, about 1,300 cycles   |
-| whose update has not yet read the last history word it | after it starts                    |
-| needs.                                                 |                                    |
+| The skid buffer holds four beats, or three while       | two edges after that update has    |
+| ``srs_tready`` was 1 in the cycle before, because the  | read its last history word. With   |
+| beat at its head belongs to a user whose refresh is    | the lost history grants of the     |
+| queued, or whose update has not yet read the last      | specification, section 3.6, this   |
+| history word it needs.                                 | is at most 1,524 cycles after the  |
+|                                                        | user's refresh starts (section     |
+|                                                        | 5.2), and 1,526 cycles after the   |
+|                                                        | commit when no other refresh is    |
+|                                                        | queued or running.                 |
 +--------------------------------------------------------+------------------------------------+
-| The skid buffer holds four beats, because the beat at  | once that prediction's last beat   |
-| its head targets one of the four slots latched by an   | has been transferred               |
-| unfinished prediction of the same user.                |                                    |
+| The skid buffer holds four beats, or three while       | once that prediction's last beat   |
+| ``srs_tready`` was 1 in the cycle before, because the  | has been transferred               |
+| beat at its head targets one of the four slots latched |                                    |
+| by an unfinished prediction of the same user.          |                                    |
 +--------------------------------------------------------+------------------------------------+
 
 5.2 Refresh
 -----------
 
 Each commit queues one refresh of its user, and refreshes run one at a time
-in commit order. A refresh uses K and LOAD as they stood when it started, and
-ends when the user's new weights become valid. At that point ``REFRESH_DONE``
-is set, ``REFRESH_COUNT`` counts, and ``REFRESH_LATENCY_u`` takes the number
-of ``clk`` cycles from the commit to that point.
+in commit order. A refresh starts two ``clk`` cycles after its commit, or two
+cycles after the end of the refresh before it if that is later, and copies
+the K and LOAD that took effect before that edge (specification, section
+3.2). It ends when the user's new weights become valid. At that point
+``weights_valid`` is set and the active bank flips. One edge later
+REFRESH_LATENCY_u takes the number of ``clk`` cycles from the commit to that
+point and USER_STATE bit 6 clears, unless the user has another refresh
+queued. One edge after that ``REFRESH_DONE`` is set and REFRESH_COUNT
+counts.
 
 A refresh finishes within 7,000 ``clk`` cycles of its ``tlast`` beat when no
-other refresh is queued or running and ``pred_tready`` is not held low. Four
-users committed back to back all finish within 28,000 cycles of the first
-user's ``tlast`` beat. The arithmetic of a refresh is given in the
-specification, section 5.
+other refresh is queued or running and ``pred_tready`` is not held low, with
+no more than the other three users' occasions and four requests arriving
+during it (specification, section 3.6). Four users committed back to back
+all finish within 28,000 cycles of the first user's ``tlast`` beat. The
+arithmetic of a refresh is given in the specification, section 5.
 
 5.3 Predictions
 ---------------
@@ -266,7 +283,12 @@ end of its first refresh and stay valid until the core is reset.
 5.4 Events
 ----------
 
-Events set sticky bits in STATUS, and some of them count.
+Events set sticky bits in STATUS, and some of them count. ``OCC_DROPPED``
+is set and DROP_COUNT counts one edge after the drop, which is made at the
+edge at which the ``tlast`` beat leaves the skid buffer. ``NO_WEIGHTS`` is
+set and NOWEIGHTS_COUNT counts two edges after the request's transfer.
+``REFRESH_DONE`` and REFRESH_COUNT follow the end of a refresh as section
+5.2 gives. The events are listed below.
 
 +----------------------+------------------------------------------+--------+----------------------+
 | Event                | Cause                                    | STATUS | Count                |
@@ -278,7 +300,7 @@ Events set sticky bits in STATUS, and some of them count.
 | ``PIVOT_CLAMPED``    | a Cholesky pivot is not positive         | 1      |                      |
 |                      | (specification, section 5.5)             |        |                      |
 +----------------------+------------------------------------------+--------+----------------------+
-| ``WEIGHT_SATURATED`` | a back-substitution result clips         | 2      |                      |
+| ``WEIGHT_SATURATED`` | a back-substitution value t or W clips   | 2      |                      |
 |                      | (specification, section 5.7)             |        |                      |
 +----------------------+------------------------------------------+--------+----------------------+
 | ``NO_WEIGHTS``       | a request is accepted for a user without | 3      | NOWEIGHTS_COUNT      |
@@ -320,11 +342,13 @@ The registers are 32 bits wide at word-aligned byte addresses.
 +------------+-------------------+--------+------------+--------------+------------------------------------------+
 | 0x020      | USER_STATE        | RO     | 0x00000000 | ``clk``      | byte u: [2:0] depth, [3] cov_valid, [4]  |
 |            |                   |        |            |              | weights_valid, [5] active bank, [6]      |
-|            |                   |        |            |              | refresh queued or running                |
+|            |                   |        |            |              | refresh queued or running (sections 5.1  |
+|            |                   |        |            |              | and 5.2)                                 |
 +------------+-------------------+--------+------------+--------------+------------------------------------------+
 | 0x024 + 4u | REFRESH_LATENCY_u | RO     | 0x00000000 | ``clk``      | [15:0] for u's last refresh, the number  |
 |            | (u = 0 to 3)      |        |            |              | of ``clk`` cycles from the commit of its |
-|            |                   |        |            |              | occasion to its weights becoming valid   |
+|            |                   |        |            |              | occasion to its weights becoming valid,  |
+|            |                   |        |            |              | written one edge later (section 5.2)     |
 +------------+-------------------+--------+------------+--------------+------------------------------------------+
 
 6.2 Access rules
@@ -393,16 +417,19 @@ A reset of ``rst_n`` alone has these effects.
 * Beats in the skid buffer and the partly received occasions of all users are
   lost. The remaining beats of such an occasion, sent after the reset, end in
   a drop at their ``tlast``.
-* All users return to depth 0, cov_valid 0, weights_valid 0 and bank 0. The
-  refresh queue is emptied and a running refresh is abandoned.
+* All users return to depth 0, cov_valid 0, weights_valid 0 and bank 0
+  (specification, section 4.4). The refresh queue is emptied and a running
+  refresh is abandoned.
 * STATUS, the counts, USER_STATE and the REFRESH_LATENCY registers read 0.
 * The memories keep their contents, but nothing reads them until new
   occasions and refreshes have made them valid.
 * CONFIG and LOAD keep their values, and the next refresh uses them.
-* The AXI4-Lite slave accepts no new address while it sees the core in reset.
-  A transaction already accepted completes with OKAY. A STATUS or COMMAND
-  write waiting for the core completes without acting, which loses nothing,
-  because STATUS and the counts are reset.
+* The AXI4-Lite slave can accept a new address up to the ``axil_clk`` edge
+  after the one at which it samples ``core_rst`` (edge 5 or 6), and none
+  after that until it sees the reset end. A transaction accepted up to then
+  completes with OKAY. A STATUS or COMMAND write waiting for the core
+  completes without acting, which loses nothing, because STATUS and the
+  counts are reset.
 * The reset itself issues no command through the command crossing.
 
 7.3 AXI4-Lite reset alone
@@ -470,8 +497,11 @@ Each row gives the outcome, or states that the order is free.
 | Case                                 | Outcome                                                      |
 +======================================+==============================================================+
 | A new occasion of a user whose       | Its beats wait at the head of the skid buffer until that     |
-| refresh is queued or whose update is | update has read its last history word. The update uses the   |
-| still reading the history            | history as it stood when it started.                         |
+| refresh is queued or whose update is | update has read its last history word. A beat that leaves    |
+| still reading the history            | the skid buffer at the edge after the commit is still        |
+|                                      | written, because the refresh is queued only at that edge     |
+|                                      | (section 5.1). The update uses the history as it stood when  |
+|                                      | it started.                                                  |
 +--------------------------------------+--------------------------------------------------------------+
 | A commit of user u during a          | The prediction uses the four occasions latched at its accept |
 | prediction of u                      | for all 16 groups. The first two occasions committed during  |
@@ -538,12 +568,16 @@ Each row gives the outcome, or states that the order is free.
 | same ``clk`` cycle                   |                                                              |
 +--------------------------------------+--------------------------------------------------------------+
 | A write of CONFIG or LOAD while a    | The running refresh keeps the values it copied at its start. |
-| refresh is queued or running         | Refreshes that start after the write has taken effect use    |
-|                                      | the new value. For a refresh that starts in the same cycle   |
-|                                      | the order is free.                                           |
+| refresh is queued or running         | A refresh copies the values whose writes took effect         |
+|                                      | (section 4.3) before the edge at which it starts, two        |
+|                                      | ``clk`` cycles after its commit, or two cycles after the end |
+|                                      | of the refresh before it if that is later (section 5.2). A   |
+|                                      | write that takes effect at that edge or later is first used  |
+|                                      | by a refresh that starts after it.                           |
 +--------------------------------------+--------------------------------------------------------------+
-| An AXI4-Lite access while the core   | It is not accepted until the slave sees the core reset end.  |
-| is in reset                          |                                                              |
+| An AXI4-Lite access while the core   | An address accepted up to edge 5 or 6 of the reset completes |
+| is in reset                          | as section 7.2 gives. After that none is accepted until the  |
+|                                      | slave sees the core reset end.                               |
 +--------------------------------------+--------------------------------------------------------------+
 | A STATUS or COMMAND write waiting    | It completes with OKAY and issues no command. STATUS and the |
 | for the core when ``rst_n`` is       | counts are reset in any case.                                |
@@ -599,9 +633,10 @@ the expected values is in the specification, section 5.
 |                   | bank flips at every refresh.                                             |
 +-------------------+--------------------------------------------------------------------------+
 | Refresh time      | At most 7,000 cycles from ``tlast`` for a refresh that starts with no    |
-|                   | other refresh queued or running and with ``pred_tready`` high. At most   |
-|                   | 28,000 cycles from the first ``tlast`` for four users back to back.      |
-|                   | REFRESH_LATENCY_u reports each.                                          |
+|                   | other refresh queued or running, with ``pred_tready`` high and with no   |
+|                   | more than the other three users' occasions and four requests arriving    |
+|                   | during it. At most 28,000 cycles from the first ``tlast`` for four users |
+|                   | back to back. REFRESH_LATENCY_u reports each.                            |
 +-------------------+--------------------------------------------------------------------------+
 | Prediction rate   | Two beats of a prediction with valid weights, with ``pred_tready`` 1     |
 |                   | from the cycle in which the first becomes valid to the transfer of the   |

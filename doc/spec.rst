@@ -171,8 +171,10 @@ behind it, in two cases:
 
 On ``tlast`` the occasion is committed if the mask is full. The write slot
 then becomes the newest slot, the depth becomes min(depth + 1, 5), the next
-slot becomes the write slot, the user joins the refresh queue and the mask is
-cleared. If the mask is not full, the occasion is dropped and counted
+slot becomes the write slot and the mask is cleared. The user joins the
+refresh queue at the next edge, so a beat of the user that leaves the skid
+buffer at that edge is still written, into the new write slot. If the mask
+is not full, the occasion is dropped and counted
 (``OCC_DROPPED``) and the mask is cleared. The history and depth are left as
 they were, because a dropped occasion was written only into the free write
 slot.
@@ -192,8 +194,12 @@ user u runs these steps:
 5. Flip the active bank, set ``weights_valid``, and raise ``REFRESH_DONE``,
    ``REFRESH_COUNT`` and ``REFRESH_LATENCY_u``.
 
-The next queued user then starts. Register writes therefore reach the core at
-the start of the next refresh and not inside one.
+A refresh starts two ``clk`` cycles after its commit, or two cycles after the
+end of the refresh before it if that is later, and copies the K and LOAD
+that took effect before that edge. Register writes therefore reach the core
+at the start of a refresh and not inside one. The edges at which the
+registers of step 5 change are given in the interface specification, section
+5.2.
 
 3.3 Prediction
 --------------
@@ -342,7 +348,8 @@ ran while a prediction of the same user read the history.
 --------------------------------
 
 The bound of 7,000 cycles is read as a service time. A user's refresh finishes
-within 7,000 cycles of its last SRS beat when the refresh engine is free, and
+within 7,000 cycles of its last SRS beat when the refresh engine is free and
+the history grants that it loses stay within the budget of section 3.6, and
 four users committed back to back finish within 28,000 cycles of the first
 user's last beat. The requirement fixes this reading with its figure for four
 users, because 26.4 us for four users is 4 x 7,000 cycles at 1.0625 GHz (26.35
@@ -426,9 +433,13 @@ the 15 age pairs of section 5.2.
 
 Each (user, group) has six slots, one more than the five occasions kept. An
 occasion that is being received therefore has a free slot, and a dropped
-occasion does not damage the history. On commit the write slot becomes
-the newest, and the next write slot is the slot after it (modulo 6), which
-holds age 5 and is read by nobody. An update reads ages 0 to 4, and a
+occasion does not damage the history. The write slot is always the slot
+after the newest (modulo 6), which holds age 5 and is read by nobody. A core
+reset sets the newest slot to 0 and the write slot to 1, and on commit the
+write slot becomes the newest and the slot after it the next write slot.
+A prediction at depth 0 therefore latches slots 0, 5, 4 and 3, and a user's
+first occasion after a reset goes into slot 1, which it does not latch. An
+update reads ages 0 to 4, and a
 prediction ages 0 to 3 as latched at its accept. During one prediction the
 first two occasions committed are written into slots that it does not read.
 The third would overwrite its oldest slot, so ingest stalls it (section 3.1).
@@ -436,27 +447,29 @@ The third would overwrite its oldest slot, so ingest stalls it (section 3.1).
 4.4 Per-user state
 ------------------
 
-The per-user state is held in flip-flops and is reset with the core.
+The per-user state is held in flip-flops and is reset with the core. Its
+fields and reset values are listed below.
 
-+---------------+-------+----------------------------------------------+
-| State         | Bits  | Meaning                                      |
-+===============+=======+==============================================+
-| newest slot   | 3     | slot of age 0 (0 to 5)                       |
-+---------------+-------+----------------------------------------------+
-| write slot    | 3     | slot of the occasion being received (0 to 5) |
-+---------------+-------+----------------------------------------------+
-| depth         | 3     | committed occasions kept (0 to 5)            |
-+---------------+-------+----------------------------------------------+
-| group mask    | 16    | groups received of the current occasion      |
-+---------------+-------+----------------------------------------------+
-| cov_valid     | 1     | R holds at least one update                  |
-+---------------+-------+----------------------------------------------+
-| weights_valid | 1     | the active bank holds weights                |
-+---------------+-------+----------------------------------------------+
-| active bank   | 1     | bank read by predictions                     |
-+---------------+-------+----------------------------------------------+
-| shift X       | 2 x 4 | shared weight shift per bank                 |
-+---------------+-------+----------------------------------------------+
++---------------+-------+-------+------------------------+--------------------------------------------+
+| State         | Bits  | Reset | Held in                | Meaning                                    |
++===============+=======+=======+========================+============================================+
+| newest slot   | 3     | 0     | ``wcp_srs_ingest``     | slot of age 0 (0 to 5)                     |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| write slot    | 3     | 1     | ``wcp_srs_ingest``     | slot of the occasion being received (0 to  |
+|               |       |       |                        | 5), the slot after the newest              |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| depth         | 3     | 0     | ``wcp_srs_ingest``     | committed occasions kept (0 to 5)          |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| group mask    | 16    | 0     | ``wcp_srs_ingest``     | groups received of the current occasion    |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| cov_valid     | 1     | 0     | ``wcp_refresh_seq``    | R holds at least one update                |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| weights_valid | 1     | 0     | ``wcp_weight_store``   | the active bank holds weights              |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| active bank   | 1     | 0     | ``wcp_weight_store``   | bank read by predictions                   |
++---------------+-------+-------+------------------------+--------------------------------------------+
+| shift X       | 4     | 0     | ``wcp_weight_store``   | shared weight shift of the active bank     |
++---------------+-------+-------+------------------------+--------------------------------------------+
 
 SRAM contents are not reset. Nothing reads a word that the valid state does
 not cover, an age at or beyond the depth reads as zero, and a user's first
@@ -672,8 +685,9 @@ with scale 2^(16 - ew), where the working exponent ew follows from the load:
    W_{ic} = \mathrm{rnd\_sat}(t \cdot m_i, 16, 18)
 
 ew lies in [2, 9]. For LOAD >= 1 a weight's magnitude stays below 2^ew,
-because in exact arithmetic it is at most 1/sqrt(LOAD / 2^16). If either
-narrowing of a W_ic clips, ``WEIGHT_SATURATED`` is raised.
+because in exact arithmetic it is at most 1/sqrt(LOAD / 2^16). If the
+narrowing of t or of W_ic clips, in the real or the imaginary part,
+``WEIGHT_SATURATED`` is raised.
 
 5.8 Weight quantization
 -----------------------
@@ -687,10 +701,11 @@ After all 64 W:
    Q_{ic} &= \mathrm{rnd\_sat}(W_{ic}, sh, 16) \\
    X &= 16 - ew - sh \quad (4 \text{ to } 14)
 
-With sh = 0, Q is W saturated to 16 bits. The shared shift X (4 bits) is
-stored per user and bank. Weight n = 4i + c goes into word w = n div 8 at
-position e = n mod 8 (section 4.2). The user's active bank then flips to the
-bank just written, and weights_valid(u) is set.
+With sh = 0, Q is W saturated to 16 bits. Weight n = 4i + c goes into word
+w = n div 8 at position e = n mod 8 (section 4.2). The user's active bank
+then flips to the bank just written, the user's shared shift X (4 bits)
+takes the new value with it, and weights_valid(u) is set. Only the active
+bank's shift is kept, because a prediction latches its shift at the accept.
 
 5.9 Prediction
 --------------
@@ -787,7 +802,7 @@ The RTL declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
 6.4 Threshold voltages
 ----------------------
 
-Synthesis maps flip-flops and clock buffers to one flavour, and logic to LVT
+Synthesis maps flip-flops and clock buffers to LVT, and logic to LVT, RVT
 and SLVT, with SLVT at most 32% of cells at every stage. After routing, a
 recovery stage swaps cells to RVT by slack until RVT is at least 35% of
 cells, with setup at SS and hold at FF met on a fresh extraction in which
@@ -943,21 +958,21 @@ of each run, and the figures below are those of run S2.
 +---------------------+----------------------------------------------+---------------------------+
 
 The first estimate (5,600 um2 of logic, a 395.0 x 65.6 um core) set the
-zones of sections 8.3 and 8.5.
+zones of section 8.5.
 
 8.2 Macro orientation
 ---------------------
 
-All macros are placed upright, in R0, MY, MX or R180, and not in R90 or
-R270. ASAP7 is a FinFET process, in which fins and gates run in one direction
-across the die. A macro turned by 90 degrees would have its bit cells' gates
-at right angles to all other logic and could not be manufactured, although
-the abstract views would pass placement, routing, DRC and LVS. The floorplan
-script places each macro by instance name, and the floorplan check holds the
-four orientations.
+All macros are placed upright, in R0 or MY, and none is turned by 90
+degrees. ASAP7 is a FinFET process, in which fins and gates run in one
+direction across the die. A macro turned by 90 degrees would have its bit
+cells' gates at right angles to all other logic and could not be
+manufactured, although the abstract views would pass placement, routing, DRC
+and LVS. The floorplan script places each macro by instance name in R0 or
+MY, and the floorplan check accepts only these two.
 
-A ``fakeram_256x128`` is 84 um tall and does not fit upright in a 65.61 um
-strip, so each 256x128 memory is built from two ``fakeram_256x64`` halves
+A ``fakeram_256x128`` is 84 um tall and does not fit upright in the 73.7 um
+core, so each 256x128 memory is built from two ``fakeram_256x64`` halves
 (16.72 x 42 um). A north and a south macro cannot share an x range, because
 42 + 42 um exceeds the height. All ten macros therefore take x ranges of
 their own, flush with a long edge, so that no short row segment is left
@@ -965,94 +980,111 @@ between a macro and the core edge.
 
 Both macro types have all signal pins on the west edge of their outline on
 M4, with read data in the lowest 19 um, write data above it and address and
-control at the top. The two halves of a memory face each other across a
-10 um channel that holds the wrapper's registers, within 20 um of each pin.
-North macros use R0 (pins west) and MY (pins east), south macros MX (pins
-west) and R180 (pins east). This puts the read data pins nearest the middle
-of the strip. Back edges abut.
+control at the top. R0 keeps the pins on the west edge, and MY puts them on
+the east edge. The two halves of a memory stand back to back, the low half
+in R0 and the high half in MY, so that their pins face outwards. The two
+memories of a group face each other across a 14 um channel that holds the
+registers of the two facing halves. The middle third of that channel is
+kept free of cells, so that the buses leave through it. Neither orientation
+flips a macro vertically, so the read data pins lie towards the middle of
+the strip in the north macros and along the south edge in the south macros.
 
 8.3 Placement
 -------------
 
-The units follow the data flow from west to east. The update engine sits
-between the history (north) and the covariance store (south), and the middle
-of the strip, where the clock tree starts, lies at its east end.
+The units follow the data flow from west to east. The floorplan script
+divides the core into four bands, with edges at 45, 130 and 300 um of a
+394 um strip scaled to the core length, and places the macros by them. The
+pins follow the macros (section 8.4), and the cells are placed freely. The
+bands of the block are listed below in die coordinates, on the core of
+442.746 x 73.71 um whose lower-left corner is at (1.026, 1.080), with the
+units that each band is drawn for.
 
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| x (um)           | North                       | Middle                      | South                    |
-+==================+=============================+=============================+==========================+
-| 0 to 20          |                             | ``ctrl``, clock and reset   |                          |
-|                  |                             | entry                       |                          |
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| 20 to 63.25      | SRS pins, ``srs_ingest`` (y | ``weight_store`` in the     | ``wts``                  |
-|                  | 46.8 to 65.61)              | ``wts`` channel (x 53.25 to |                          |
-|                  |                             | 63.25)                      |                          |
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| 63.25 to 150.13  | ``hist0``, ``hist1`` (four  | ``history`` in the two      | ``predictor`` (y 0 to    |
-|                  | halves)                     | channels                    | 23.61), request and      |
-|                  |                             |                             | prediction pins          |
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| 150.13 to 195    | ``cov_update``              | ``cov_update``              | ``cov_update``           |
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| 195 to 281.88    | ``cov_update`` write-back,  | ``cov_store`` in the two    | ``cov0``, ``cov1`` (four |
-|                  | covariance reads of the     | channels                    | halves)                  |
-|                  | solver (y 42 to 65.61)      |                             |                          |
-+------------------+-----------------------------+-----------------------------+--------------------------+
-| 281.88 to 395.01 | ``solver``                  | ``solver``                  | ``fac`` (x 281.88 to     |
-|                  |                             |                             | 298.60), its channel to  |
-|                  |                             |                             | 308.60                   |
-+------------------+-----------------------------+-----------------------------+--------------------------+
++---------------------+-------------------+------------------------+------------------------+------------------------+
+| Band                | x (um)            | North edge             | South edge             | Units                  |
++=====================+===================+========================+========================+========================+
+| Control             | 1.03 to 51.59     |                        |                        | ``ctrl``               |
++---------------------+-------------------+------------------------+------------------------+------------------------+
+| Predictor           | 51.59 to 147.11   |                        | ``wts`` (51.59 to      | ``predictor``,         |
+|                     |                   |                        | 84.84), prediction     | ``weight_store``       |
+|                     |                   |                        | data pins              |                        |
++---------------------+-------------------+------------------------+------------------------+------------------------+
+| Memories and update | 147.11 to 338.14  | history group (154.43  | request and other      | ``srs_ingest``,        |
+|                     |                   | to 235.31), SRS pins   | prediction pins,       | ``history``,           |
+|                     |                   |                        | covariance group       | ``cov_update``,        |
+|                     |                   |                        | (249.94 to 330.82)     | ``cov_store``          |
++---------------------+-------------------+------------------------+------------------------+------------------------+
+| Solver              | 338.14 to 443.77  |                        | ``fac`` (382.60 to     | ``solver``             |
+|                     |                   |                        | 399.32)                |                        |
++---------------------+-------------------+------------------------+------------------------+------------------------+
 
-The macros are placed as follows. Coordinates are the lower-left corner of the
-placed outline in core coordinates.
+The history group stands north at the west end of the memory band and the
+covariance group south at its east end, so that no north macro shares an x
+range with a south one. The two groups of 80.88 um leave 29.27 um of the
+band. Half of it is the channel between the groups (14.64 um), which the
+update engine and the ingest fill, and a quarter lies at each end. ``wts``
+stands south at the west end of the predictor band, with its pins facing
+east to the predictor, and ``fac`` south in the middle of the solver band,
+with its pins facing west to the solver.
 
-+------------------------------+-------------+--------+--------+----------+
-| Instance                     | Orientation | x (um) | y (um) | Pin edge |
-+==============================+=============+========+========+==========+
-| ``u_weight_store.wts.u_ram`` | R180        | 20.00  | 0      | east     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_history.hist0.u_lo``     | MY          | 63.25  | 23.61  | east     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_history.hist0.u_hi``     | R0          | 89.97  | 23.61  | west     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_history.hist1.u_lo``     | MY          | 106.69 | 23.61  | east     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_history.hist1.u_hi``     | R0          | 133.41 | 23.61  | west     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_cov_store.cov0.u_lo``    | R180        | 195.00 | 0      | east     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_cov_store.cov0.u_hi``    | MX          | 221.72 | 0      | west     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_cov_store.cov1.u_lo``    | R180        | 238.44 | 0      | east     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_cov_store.cov1.u_hi``    | MX          | 265.16 | 0      | west     |
-+------------------------------+-------------+--------+--------+----------+
-| ``u_solver.fac.u_ram``       | R180        | 281.88 | 0      | east     |
-+------------------------------+-------------+--------+--------+----------+
+The macros are placed as follows. Coordinates are the lower-left corner of
+the placed outline in die coordinates. North macros lie flush with the top
+of the core, and south macros with its bottom, each to within one M4 track.
+
++------------------------------+-------------+---------+--------+----------+
+| Instance                     | Orientation | x (um)  | y (um) | Pin edge |
++==============================+=============+=========+========+==========+
+| ``u_weight_store.wts.u_ram`` | MY          | 51.593  | 1.104  | east     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_history.hist0.u_lo``     | R0          | 154.428 | 32.784 | west     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_history.hist0.u_hi``     | MY          | 171.148 | 32.784 | east     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_history.hist1.u_lo``     | R0          | 201.868 | 32.784 | west     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_history.hist1.u_hi``     | MY          | 218.588 | 32.784 | east     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_cov_store.cov0.u_lo``    | R0          | 249.944 | 1.104  | west     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_cov_store.cov0.u_hi``    | MY          | 266.664 | 1.104  | east     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_cov_store.cov1.u_lo``    | R0          | 297.384 | 1.104  | west     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_cov_store.cov1.u_hi``    | MY          | 314.104 | 1.104  | east     |
++------------------------------+-------------+---------+--------+----------+
+| ``u_solver.fac.u_ram``       | R0          | 382.597 | 1.104  | west     |
++------------------------------+-------------+---------+--------+----------+
 
 The longest buses run between the history channels and the update (about 45
 to 90 um) and between the update and the covariance channels (about 45 to
-90 um), each registered at both ends. The solver reaches ``wts`` over about
-280 um through two register stages, which is acceptable because it carries
+90 um), each registered at both ends. The solver reaches ``wts`` over 250 to
+360 um through two register stages, which is acceptable because it carries
 eight words a refresh.
 
 8.4 Pins
 --------
 
-The ports are placed by edge, each over the unit that registers them.
+The ports are placed by edge. The flow confines each group of ports to a
+stretch of its edge between two macro edges, less 2 um at each end, and the
+pin placer places them inside it. The placed spans below are those of the
+final database of release 1.0, as the pin table of the integration notes
+(section 2) gives them.
 
-+-------+----------------------------+--------------+------------------------------------+
-| Edge  | Ports                      | Pins         | Span                               |
-+=======+============================+==============+====================================+
-| North | ``srs_*``                  | 137          | x 20 to 63 um, over ``srs_ingest`` |
-+-------+----------------------------+--------------+------------------------------------+
-| South | ``req_*``, ``pred_*``      | 4 + 137      | x 65 to 148 um, under              |
-|       |                            |              | ``predictor``                      |
-+-------+----------------------------+--------------+------------------------------------+
-| West  | ``s_axil_*``, ``clk``,     | 112 + 4 + 17 | full height                        |
-|       | ``axil_clk``, ``rst_n``,   |              |                                    |
-|       | ``axil_rst_n``, ``scan_*`` |              |                                    |
-+-------+----------------------------+--------------+------------------------------------+
++-------+----------------------------+--------------+--------------------------------+--------------------------------+
+| Edge  | Ports                      | Pins         | Stretch allowed                | Placed                         |
++=======+============================+==============+================================+================================+
+| North | ``srs_*``                  | 137          | x 237.31 to 328.82 um, from    | x 237.3 to 276.8 um, with      |
+|       |                            |              | the history group to the east  | data, user and last at 237.3   |
+|       |                            |              | end of the covariance group    | to 250.2 um                    |
++-------+----------------------------+--------------+--------------------------------+--------------------------------+
+| South | ``req_*``, ``pred_*``      | 4 + 137      | x 86.84 to 247.94 um, from     | x 86.9 to 99.1 um              |
+|       |                            |              | ``wts`` to the covariance      | (``pred_tdata``) and 243.0 to  |
+|       |                            |              | group                          | 247.9 um (the rest)            |
++-------+----------------------------+--------------+--------------------------------+--------------------------------+
+| West  | ``s_axil_*``, ``clk``,     | 112 + 4 + 17 | full height                    | y 1.5 to 75.0 um               |
+|       | ``axil_clk``, ``rst_n``,   |              |                                |                                |
+|       | ``axil_rst_n``, ``scan_*`` |              |                                |                                |
++-------+----------------------------+--------------+--------------------------------+--------------------------------+
 
 8.5 Margins
 -----------
@@ -1155,7 +1187,7 @@ keep-outs, over the core height.
 
 The memory band then holds two groups of 80.88 um with 70.2 um to spare.
 Half of it is the channel between the history and covariance groups (35.2
-um, at least release 1.0's 14.7 um), and a quarter lies at each end. The
+um, against 14.64 um in release 1.0), and a quarter lies at each end. The
 floorplan script stops when the channel is under 14.7 um, and the floorplan
 check tests it again on the placed block. The bands place the macros and
 the pins only, and the cells are placed freely. The placement density
