@@ -13,9 +13,23 @@ report_worst_slack -min
 # Only the nets that the repair changes are routed again, so that the
 # clock nets keep the routes on which the tree was judged.
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -repair_tns 20 -max_iterations 1500 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
+proc grt_repair_moves {} {
+  repair_design -verbose
+  repair_timing -setup -repair_tns 20 -max_iterations 1500 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 3000 -verbose
+}
+
+# The incremental router can lose count of an edge's usage while the
+# repair changes nets (run F14, GRT-0229 with a usage of 65535). The
+# repair then goes on without incremental routing, on the routes that it
+# had, and the whole block is routed again below.
+set incremental 1
+if {[catch grt_repair_moves message]} {
+  utl::warn FLW 949 "Repair stopped in the incremental global route ($message); it goes on without it."
+  catch {global_route -end_incremental}
+  set incremental 0
+  grt_repair_moves
+}
 detailed_placement
 check_placement -verbose
 
@@ -34,7 +48,7 @@ if {[info exists ::env(NOCTULE_GRT_RECOVER)] && $::env(NOCTULE_GRT_RECOVER)} {
 # clock tree, and a few hundred remain for this repair. Should the
 # incremental route still end in overflow, the whole block is routed
 # again, with the stock congestion iterations.
-if {[catch {global_route -end_incremental \
+if {!$incremental || [catch {global_route -end_incremental \
               -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
   utl::warn FLW 980 "Incremental global route failed ($message); routing the whole block again."
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \

@@ -50,6 +50,52 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The gate's enable is its tightest path, since the gate's clock leads its
+# registers' clocks by the whole gated tree. The placer put the enable
+# driver beside the gate where the gate stood before, and in run F14 the
+# solver's NAND2 stayed 220 um west of its gate, so that its input from
+# the solver crossed the strip twice (-162.9 ps after the tree). A driver
+# that feeds only its gate moves to the median of the gate and the drivers
+# of its inputs, the place of least wire for those nets.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {([llength $sorted] - 1) / 2}]]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_net [[$inst findITerm ENA] getNet]
+  set driver     ""
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$enable_net getITerms]] != 2 || [[$driver getMaster] isSequential]} {
+    continue
+  }
+  set xs [list [lindex [$inst getLocation] 0]]
+  set ys [list [lindex [$inst getLocation] 1]]
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        lappend xs [lindex [[$source getInst] getLocation] 0]
+        lappend ys [lindex [[$source getInst] getLocation] 1]
+      }
+    }
+  }
+  set old_x [lindex [$driver getLocation] 0]
+  $driver setLocation [median $xs] [median $ys]
+  $driver setPlacementStatus PLACED
+  utl::info FLW 950 [format "%-32s enable driver %s moved from x %.1f to %.1f um." [$inst getName] [$driver getName] \
+    [expr {$old_x / 1000.0}] [expr {[median $xs] / 1000.0}]]
+}
+
 # ==================================================================
 # Clock trunks
 # ==================================================================
