@@ -264,7 +264,36 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 # Route the changes
 # ==================================================================
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router can stop on a pin without access point on a net that the
+# repair did not touch (run F14, DRT-1231 on a scan input beside new hold
+# buffers). The wires of that cell's signal nets come off too, and the
+# route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    utl::error FLW 948 "ECO detailed route failed: $message"
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst      [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 948 "ECO detailed route failed on $pin_name, an instance not in the block."
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 947 "ECO detailed route stopped on $pin_name; the wires of its instance's signal nets come off and the route runs again."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
