@@ -997,31 +997,31 @@ divides the core into four bands, with edges at 45, 130 and 300 um of a
 394 um strip scaled to the core length, and places the macros by them. The
 pins follow the macros (section 8.4), and the cells are placed freely. The
 bands of the block are listed below in die coordinates, on the core of
-442.746 x 73.71 um whose lower-left corner is at (1.026, 1.080), with the
+442.800 x 73.71 um whose lower-left corner is at (1.026, 1.080) (run F14), with the
 units that each band is drawn for.
 
 +---------------------+-------------------+------------------------+------------------------+------------------------+
 | Band                | x (um)            | North edge             | South edge             | Units                  |
 +=====================+===================+========================+========================+========================+
-| Control             | 1.03 to 51.59     |                        |                        | ``ctrl``               |
+| Control             | 1.03 to 51.60     |                        |                        | ``ctrl``               |
 +---------------------+-------------------+------------------------+------------------------+------------------------+
-| Predictor           | 51.59 to 147.11   |                        | ``wts`` (51.59 to      | ``predictor``,         |
-|                     |                   |                        | 84.84), prediction     | ``weight_store``       |
+| Predictor           | 51.60 to 147.13   |                        | ``wts`` (51.60 to      | ``predictor``,         |
+|                     |                   |                        | 84.85), prediction     | ``weight_store``       |
 |                     |                   |                        | data pins              |                        |
 +---------------------+-------------------+------------------------+------------------------+------------------------+
-| Memories and update | 147.11 to 338.14  | history group (154.43  | request and other      | ``srs_ingest``,        |
-|                     |                   | to 235.31), SRS pins   | prediction pins,       | ``history``,           |
+| Memories and update | 147.13 to 338.18  | history group (154.45  | request and other      | ``srs_ingest``,        |
+|                     |                   | to 235.33), SRS pins   | prediction pins,       | ``history``,           |
 |                     |                   |                        | covariance group       | ``cov_update``,        |
-|                     |                   |                        | (249.94 to 330.82)     | ``cov_store``          |
+|                     |                   |                        | (249.98 to 330.86)     | ``cov_store``          |
 +---------------------+-------------------+------------------------+------------------------+------------------------+
-| Solver              | 338.14 to 443.77  |                        | ``fac`` (382.60 to     | ``solver``             |
-|                     |                   |                        | 399.32)                |                        |
+| Solver              | 338.18 to 443.83  |                        | ``fac`` (382.65 to     | ``solver``             |
+|                     |                   |                        | 399.37)                |                        |
 +---------------------+-------------------+------------------------+------------------------+------------------------+
 
 The history group stands north at the west end of the memory band and the
 covariance group south at its east end, so that no north macro shares an x
-range with a south one. The two groups of 80.88 um leave 29.27 um of the
-band. Half of it is the channel between the groups (14.64 um), which the
+range with a south one. The two groups of 80.88 um leave 29.29 um of the
+band. Half of it is the channel between the groups (14.65 um), which the
 update engine and the ingest fill, and a quarter lies at each end. ``wts``
 stands south at the west end of the predictor band, with its pins facing
 east to the predictor, and ``fac`` south in the middle of the solver band,
@@ -1034,25 +1034,25 @@ of the core, and south macros with its bottom, each to within one M4 track.
 +------------------------------+-------------+---------+--------+----------+
 | Instance                     | Orientation | x (um)  | y (um) | Pin edge |
 +==============================+=============+=========+========+==========+
-| ``u_weight_store.wts.u_ram`` | MY          | 51.593  | 1.104  | east     |
+| ``u_weight_store.wts.u_ram`` | MY          | 51.600  | 1.104  | east     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_history.hist0.u_lo``     | R0          | 154.428 | 32.784 | west     |
+| ``u_history.hist0.u_lo``     | R0          | 154.451 | 32.784 | west     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_history.hist0.u_hi``     | MY          | 171.148 | 32.784 | east     |
+| ``u_history.hist0.u_hi``     | MY          | 171.171 | 32.784 | east     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_history.hist1.u_lo``     | R0          | 201.868 | 32.784 | west     |
+| ``u_history.hist1.u_lo``     | R0          | 201.891 | 32.784 | west     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_history.hist1.u_hi``     | MY          | 218.588 | 32.784 | east     |
+| ``u_history.hist1.u_hi``     | MY          | 218.611 | 32.784 | east     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_cov_store.cov0.u_lo``    | R0          | 249.944 | 1.104  | west     |
+| ``u_cov_store.cov0.u_lo``    | R0          | 249.979 | 1.104  | west     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_cov_store.cov0.u_hi``    | MY          | 266.664 | 1.104  | east     |
+| ``u_cov_store.cov0.u_hi``    | MY          | 266.699 | 1.104  | east     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_cov_store.cov1.u_lo``    | R0          | 297.384 | 1.104  | west     |
+| ``u_cov_store.cov1.u_lo``    | R0          | 297.419 | 1.104  | west     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_cov_store.cov1.u_hi``    | MY          | 314.104 | 1.104  | east     |
+| ``u_cov_store.cov1.u_hi``    | MY          | 314.139 | 1.104  | east     |
 +------------------------------+-------------+---------+--------+----------+
-| ``u_solver.fac.u_ram``       | R0          | 382.597 | 1.104  | west     |
+| ``u_solver.fac.u_ram``       | R0          | 382.645 | 1.104  | west     |
 +------------------------------+-------------+---------+--------+----------+
 
 The longest buses run between the history channels and the update (about 45
@@ -1117,12 +1117,15 @@ M1 to M4 are blocked.
 8.6 Compact outline
 -------------------
 
-Release 1.1 adds a derivative of the block, ``compact``, built by the same
-flow with ``OUTLINE=compact``. It has the frozen netlist, ports, pin edges,
+A derivative of the block, ``compact``, is built by the same flow with
+``OUTLINE=compact``. It is not part of a release. It has the netlist, ports, pin edges,
 clocks, modes, constraints and limits of the base, in a shorter strip whose
 die is held to at most 27,000 um2 (the base's is 33,723 um2). The base
 outline of section 8.1 stays the default build. The derivative's core is
-sized from the same netlist, at the utilization that gives 243 rows.
+sized from the same netlist, at the utilization that gives 243 rows. The
+figures below are those of release 1.0's netlist. With the repaired ingest
+(section 4.4) the floorplan has the same 243 rows and a die of 396.266 x
+67.724 um (26,837 um2).
 
 +---------------------+----------------------------------------------+---------------------------+
 | Quantity            | Derivation                                   | Value                     |
@@ -1314,8 +1317,8 @@ The IR runs judge the total only.
 =============
 
 ``clk`` enters at the west edge and is carried unloaded, through buffers
-without sinks, to the middle of the strip (x = 197.5 um). From there a
-balanced tree reaches both ends, 197.5 um each way, so the leaves at either
+without sinks, to the middle of the core (x = 222.4 um). From there a
+balanced tree reaches both ends, about 221 um each way, so the leaves at either
 end have the same insertion delay. A trunk costs about 55 ps per 100 um
 (estimate), and the unloaded part adds about 110 ps to all leaves alike.
 
@@ -1357,7 +1360,11 @@ means lay 85 ps apart in run C3). After the tree is built, a chain of
 ``BUFx4f`` in front of each early gate, and in front of the branches that
 carry the ungated registers, brings every tree's mean arrival to the latest
 one (within 10 ps in run C4). Each gate is also moved to the middle of its
-registers before the tree is built, which shortens its output wire.
+registers before the tree is built, which shortens its output wire. A gate's
+enable driver that feeds only the gate then moves to the median of the gate
+and the drivers of its inputs. Left where the placer put it beside the
+gate's first place, the solver's enable crossed the strip twice (run F14,
+-162.9 ps after the tree step).
 
 ``axil_clk`` also enters at the west edge and clocks only the ``ctrl``
 registers of its domain (x = 0 to 20 um). The crossing paths are timed as
