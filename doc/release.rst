@@ -36,17 +36,37 @@ figures are F13's.
 2 Release 1.1, in preparation
 =============================
 
-Release 1.1 is not made. It is to add the compact derivative of the block
-(``OUTLINE=compact``, specification section 8.6) beside the base, which
-stays the default build and keeps release 1.0's databases, and hand-off
-SDC views that need no file outside the hand-off folder. It is made when
-one clean-clone ``make signoff`` of each outline on one commit gives
-``SIGNOFF PASS noctule_wcp-compact`` and ``SIGNOFF PASS noctule_wcp``,
-with every own check and hand-off view, and ``signoff run --release``
-passes on the database of each. The state of the work is in the README
-and in ``runs/compact_first.rst``.
+Release 1.1 is not made. It repairs the reset state of the SRS ingest:
+every user's write slot now resets to 1, the slot after the newest, so
+that a user's first occasion after a core reset is written while a
+prediction of the same user waits at the port, as the interface
+specification (section 8) requires. Before, such an occasion was held at
+the head of the skid buffer until the prediction's last beat had been
+transferred, and the SRS input of every user stalled behind it. No data
+was lost. The bench run ``commit_during_predict`` now ends with that case,
+which fails on release 1.0's RTL. The interface specification and the
+specification state register timing, stall and queueing rules, reset
+windows, the refresh start and the floorplan as built. ``make handoff``
+writes constraint views that stand alone, in place of copies of the
+committed constraints (integration notes, section 9).
 
-3 Contents of release 1.0
+The netlist changes, so the block is built again from the RTL. The flow
+gained two steps for it: each clock gate's enable driver is placed at the
+median of the gate and its inputs, and the ECO stage routes again around a
+pin that the router cannot reach. The release is made when ``make
+signoff`` in a clean clone gives ``SIGNOFF PASS noctule_wcp`` with every
+own check and hand-off view. The state of that work is in the README and
+in ``runs/route_eighth.rst``.
+
+3 Compact derivative
+====================
+
+The compact derivative of the block (``OUTLINE=compact``, specification
+section 8.6) is in the tree beside the base, which stays the default
+build. It has not been routed in detail or signed off, and it is not part
+of any release (``runs/compact_first.rst``).
+
+4 Contents of release 1.0
 =========================
 
 The release is the commit and what ``make signoff`` rebuilds from it, none

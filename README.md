@@ -31,47 +31,52 @@ faults`, with the lock compared and nothing pending, wrote every hand-off
 view and passed every own check (`runs/route_seventh.rst` section 11).
 `signoff run --release` on its database passed too.
 
-Main holds release 1.1 in preparation, which is not released:
+Main holds release 1.1 in preparation, which is not released and not
+signed off:
 
-- The compact derivative, built with `OUTLINE=compact`: the same netlist,
-  ports, pin edges, clocks, modes, constraints, limits and bench in a
-  396.2 x 67.7 um die (26,833 um2 against the goal of 27,000 um2), with
-  its own sign-off configuration (`signoff/noctule_wcp_compact.toml`,
-  `noctule_wcp-compact`), feed points and floorplan targets (specification
-  section 8.6). Three runs (K1 to K3) took it to global route with no
-  overflow, and none met the timing there: the hold paths from the
-  ingest's ungated port registers into its gated tree need thousands of
-  hold buffers, whose legalization in rows two thirds full undoes the
-  setup repair or finds no site (`runs/compact_first.rst`, the diagnosis
-  in section 7; a fourth trial, K4, tried a tree setting against it and
-  was stopped after the tree step). It has not been routed in detail, and
-  no sign-off of it has run; `signoff/pending` lists it.
+- The SRS ingest's write slots reset to 1, the slot after the newest
+  (commit 80a5563). Before, a user's first occasion after a core reset
+  waited at the head of the skid buffer behind an unfinished prediction
+  of the same user and stalled the SRS input of every user. The bench run
+  `commit_during_predict` now ends with that case. It fails on release
+  1.0's RTL, and the bench passes 16 of 16 items on the head (coverage
+  99.66% of lines and 99.27% of branches, 28 of 30 mutants and 18 of 20
+  control mutants, on a73f521).
+- The interface specification and the specification state register
+  timing, stall and queueing rules, reset windows, the refresh start, the
+  per-user reset values and the floorplan as built.
+- The block is built again from the RTL, run F14 (`make signoff` in a
+  clean clone, `runs/route_eighth.rst`). Its first try (F14a) stopped at
+  global route: moving the solver's clock gate to its registers left the
+  gate's enable driver 220 um away (-162.9 ps after the tree step), and
+  the incremental router then failed (GRT-0229). With the enable drivers
+  placed at the median of their gate and inputs (99d7387), F14 routed
+  with no overflow and no DRC violation (setup -37.3 ps and hold +7.6 ps
+  at global route). Its ECO stage stopped on a pin without access point
+  (DRT-1231), which the stage now routes around. Run again (F14b), the
+  ECO brought setup to -25.4 ps, hold to -6.2 ps and the port registers
+  into their window, but its route of the new cells ended with 411 DRC
+  markers. The limits are the ingest's gated tree (its registers clocked
+  about 140 ps after the mean), the ECO clock step, which moved
+  `srs_tready`'s clock 58.3 ps earlier, and the ECO's route
+  (`runs/route_eighth.rst` section 9).
 - Hand-off SDC views that stand alone (`make handoff` with
-  `make handoff_check`), in place of copies of the committed constraints,
-  which sourced the sign-off command's helper. Tested on the database and
-  extraction of run F11.
-- The shared flow scripts take the outline's values through variables.
-  Clean-clone builds of the release commit (B1) and of 0e2596d (B2), the
-  commit that brought the variables, gave the base's synthesized,
-  floorplan, placed and tree databases byte for byte as F13 did. B2's
-  detailed route repeats F13's log line for line and writes the same
-  DEF, though 261 bytes of its database differ. The later changes to
-  shared scripts (1b32499, e33028d) act only in the derivative or on a
-  generated file's header. CI's global placement of the base at
-  e33028d (run ci9) is F13's byte for byte.
+  `make handoff_check`), in place of copies of the committed constraints.
+  Tested on the database and extraction of run F11.
+- The compact derivative, built with `OUTLINE=compact`, waits: three runs
+  (K1 to K3) took it to global route with no overflow, and none met the
+  timing there (`runs/compact_first.rst`). `signoff/pending` lists it.
 
-Closed for the base: everything of release 1.0 (specification, model,
+Closed: everything of release 1.0, on its commit (specification, model,
 RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
-goals, the hand-off views and the own checks). Open: the timing of the
-compact outline at global route and every stage after it, its sign-off,
-a clean-clone `make signoff` of each outline on one commit (the base's
-ECO, Vt recovery and final stages have not been rebuilt with the head's
-scripts), and the tag `v1.1`. Figures that
-rest on the SRAM views (typical-only timing, abstract layout, the
-specification's power figures), the drop (assumed bump map) and every
-margin (typical wire RC at every corner, specification section 7) are
-estimates.
+goals, the hand-off views and the own checks). Open: the sign-off of the
+head's block with the repaired ingest, its own checks and hand-off views
+(the locked pending list has no row for it, so `signoff/pending` does not list it), and the tag `v1.1`; the compact
+derivative. Figures that rest on the SRAM views (typical-only timing,
+abstract layout, the specification's power figures), the drop (assumed
+bump map) and every margin (typical wire RC at every corner, specification
+section 7) are estimates.
 
 ## Targets and results
 
