@@ -332,13 +332,23 @@ set spread_ok [expr {$spread_out <= max($window_ps, $::eco_spread_in)}]
 utl::info FLW 989 [format "Port registers up to %.1f ps from the clk mean (from %.1f, window %.2f)." \
   $spread_out $::eco_spread_in $window_ps]
 
+# A route that leaves markers fails sign-off's DRC whatever its timing. In
+# run F14b the route of the changes stayed at 411 markers, and the stage
+# kept it on its timing alone.
+set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+if {[llength $counts] == 0} {
+  utl::error FLW 940 "No violation count in the ECO's detailed route."
+}
+set markers [lindex $counts end]
+utl::info FLW 939 "ECO route: $markers DRC markers."
+
 set verdict [open $results/eco_verdict.txt w]
-if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in) && $spread_ok} {
+if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in) && $spread_ok && $markers == 0} {
   puts $verdict "kept"
   utl::info FLW 985 [format "ECO kept: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f)." $setup_out $setup_in $hold_out $hold_in]
 } else {
   puts $verdict "rejected"
-  utl::warn FLW 986 [format "ECO rejected: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f), port spread %.1f ps; the routed block stays." $setup_out $setup_in $hold_out $hold_in $spread_out]
+  utl::warn FLW 986 [format "ECO rejected: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f), port spread %.1f ps, %d DRC markers; the routed block stays." $setup_out $setup_in $hold_out $hold_in $spread_out $markers]
 }
 close $verdict
 

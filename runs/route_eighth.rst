@@ -269,7 +269,9 @@ ingest's gated tree and the ECO's clock step:
   whose clock it moves.
 * The ECO's route of its new cells does not converge (411 markers, most
   on M2 beside the rails), where release 1.0's ECO routed clean with
-  fewer changes. The verdict must count DRC markers as well as timing.
+  fewer changes. The verdict now also counts the route's markers
+  (``FLW-0939``) and keeps no result that has any. That change has not
+  run yet.
 * ``scan_out[5]`` ends chain 5 at x = 237 um, 230 um from its pin, and
   read -16.4 ps at global route with placement parasitics.
 
