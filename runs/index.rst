@@ -63,7 +63,7 @@ propagated clocks from the tree on.
    K4      1b32499*   1       clock tree          -23.6     n/a        -84.5     n/a       n/a    n/a                 ``compact_first.rst``
    F14a    80a5563    1       global route        -267.7    stopped    -86.5     n/a       n/a    stopped, GRT-0229   ``route_eighth.rst``
    F14     99d7387    1       ECO stage           -37.3     -0.229     +7.6      0         0      stopped, DRT-1231   ``route_eighth.rst``
-   F14b    339390d    1       ECO stage           -25.4     n/a        -6.2      n/a       411    ECO route, kept     ``route_eighth.rst``
+   F14b    339390d    1       ECO stage           -25.4     n/a        -6.2      n/a       411    stopped, RSZ-0074   ``route_eighth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -83,8 +83,9 @@ build folder at first, brought forward between the tries (``route_eighth.rst``).
 F14a's figures are its first global route's, before the repair that stopped
 in GRT-0229. F14's are its global-route repair's last, and its detailed
 route's DRC count; its ECO stage stopped in DRT-1231. F14b reran the ECO
-stage with the retry on F14's routed block; its figures are the ECO's own
-extraction and the ECO route's markers.
+stage with the retry on F14's routed block; its figures are the first
+pass's own extraction and route markers, and its second pass stopped in
+RSZ-0074.
 F11 is ``make signoff`` in a clean clone of 4b848f8, stopped by the end
 of a session in its ECO's second pass and resumed in the same build from
 the first pass's result; its figures are sign-off's (verdict FAIL on

@@ -230,10 +230,17 @@ port window only, so it kept the result:
    [INFO FLW-0989] Port registers up to 30.2 ps from the clk mean (from 69.0, window 47.05).
    [INFO FLW-0985] ECO kept: setup -25.4 ps (from -30.1), hold -6.2 ps (from -29.6).
 
-The margins were thin, so the second pass started on that result. It was
-still running when this record was written, and no later stage of F14b
-was read. With 411 markers in the routed block, sign-off's DRC would
-fail on it.
+The margins were thin, so the second pass started on that result, on the
+first pass's extraction (setup -29.59 ps, hold -24.00 ps at its start).
+Its setup repair stopped the stage, and with it F14b:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_srs_ingest.read_ptr\[1\]$_SDFFE_PN0P_/QN' and net '_002935_' ...
+   Error: eco_route.tcl, 202 RSZ-0074
+
+No later stage of F14b ran. With 411 markers in its routed block,
+sign-off's DRC would have failed on it in any case.
 
 8 Feed points
 =============
@@ -272,6 +279,10 @@ ingest's gated tree and the ECO's clock step:
   fewer changes. The verdict now also counts the route's markers
   (``FLW-0939``) and keeps no result that has any. That change has not
   run yet.
+* The second pass's setup repair stopped in RSZ-0074 on the net that
+  ``u_srs_ingest.read_ptr[1]`` drives, the start of the ``srs_tready``
+  path, whose global route it could not rebuild. The cause was not
+  looked into.
 * ``scan_out[5]`` ends chain 5 at x = 237 um, 230 um from its pin, and
   read -16.4 ps at global route with placement parasitics.
 

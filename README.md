@@ -56,7 +56,8 @@ signed off:
   (DRT-1231), which the stage now routes around. Run again (F14b), the
   ECO brought setup to -25.4 ps, hold to -6.2 ps and the port registers
   into their window, but its route of the new cells ended with 411 DRC
-  markers. The limits are the ingest's gated tree (its registers clocked
+  markers, and its second pass stopped in the repair (RSZ-0074). The
+  limits are the ingest's gated tree (its registers clocked
   about 140 ps after the mean), the ECO clock step, which moved
   `srs_tready`'s clock 58.3 ps earlier, and the ECO's route
   (`runs/route_eighth.rst` section 9).
