@@ -267,8 +267,21 @@ ingest's gated tree and the ECO's clock step:
   cost 925 hold endpoints at global route (2,134 buffers), and they launch
   into ``srs_tready``, an ungated port register. Release 1.0's tree had
   the same branch at 57 fF, and the compact outline shows it at 70 to
-  75 fF (``compact_first.rst`` section 7). The branch needs leaf buffers
-  placed by the tree step, as the step already does for wide leaves.
+  75 fF (``compact_first.rst`` section 7). In F14's tree the gate stands
+  at x = 150.7 um, the middle of its 787 registers, which lie in a west
+  group and an east group under the SRS pins. Its two branches are listed
+  below (tree step's database, load cells' x):
+
+  .. code-block:: text
+
+     clknet_0_u_srs_ingest.gclk        2 loads   x 128.7 to 198.1 um
+       clknet_1_1_0_u_srs_ingest.gclk  16 leaf buffers   x 248.5 to 288.4 um
+       clknet_1_0_0_u_srs_ingest.gclk  23 leaf buffers   x  34.9 to 255.0 um
+
+  The west branch spans 220 um at the first level of the tree. Either the
+  branches need buffers placed by the tree step, as the step already
+  places them for wide leaves, or the ingest's registers need to stay in
+  one group.
 * The ECO's clock step takes out a delay buffer above a late port
   register without looking at the other registers below it. In F14 it
   moved ``srs_tready``'s clock 58.3 ps earlier, and that path went from
