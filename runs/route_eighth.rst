@@ -80,6 +80,23 @@ mutants and 18 of 20 control mutants. The survivors are 15, 29, 100 and
 writes the same vectors with either reset value, so it cannot see this
 class of fault, and only a case that asserts order at the ports does.
 
+Weaknesses seen while writing the case, none of them changed:
+
+* The bench has no command that asserts an empty SRS queue or a
+  prediction still waiting at its port. The case reads register state
+  instead, and an ``OP_WAIT_SRS`` during a hold fails only through the
+  watchdog, after 120,000 cycles.
+* The first refresh can end while the zero prediction still waits. The
+  zero prediction reads bank 0 and the refresh writes bank 1, and the
+  interface specification does not say which bank a zero prediction
+  latches, so the case masks the bank bits of USER_STATE there.
+* A prediction latches four slots even where it reads fewer (a zero
+  prediction, or depth under 4), so a third occasion during a held zero
+  prediction still stalls the SRS input. This follows section 8 of the
+  interface specification as written.
+* The interface specification allows a write's address and data to be
+  accepted in different cycles, while the slave accepts them together.
+
 3 Run F14a: the solver's enable after the tree
 ==============================================
 
