@@ -270,8 +270,16 @@ utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps
 # which the steps above can only lengthen. While a port register lies
 # more than the guard after the mean, the delay buffer nearest above it
 # comes out of the tree, provided that no port register below that
-# buffer then lies more than the guard before the mean. Each buffer
-# counts with its routed delay.
+# buffer then lies more than the guard before the mean, and that every
+# setup check below it keeps its slack positive. Each buffer counts with
+# its routed delay.
+#
+# In run F14 the second condition was missing: the step took out two
+# delay buffers (58.3 ps) above the late registers that were also above
+# u_srs_ingest.srs_tready, whose setup went from +19.5 ps to -38.8 ps
+# after the repair. Where no buffer can come out, the late register
+# alone moves to the input net of a delay buffer above it, under the
+# same two conditions for that register.
 proc clk_pin_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
@@ -294,11 +302,62 @@ proc buffers_above {net} {
   return $above
 }
 
+# The setup checks whose capture clock runs through a clock pin: the
+# data pins of every register and macro below it and the enables of the
+# clock gates below it, through clock buffers, inverters and gates. The
+# worst slack in ps, as the timer reads it now. The walk uses the
+# timer's objects, not names, since odb and the timer escape brackets
+# differently.
+proc is_clock_repeater {ref} {
+  return [regexp {^(BUF|INV|CKINV|HB)} $ref]
+}
+
+proc inst_setup {inst skip} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {$pin eq $skip} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc worst_setup_below {driver} {
+  set worst 1e30
+  set queue [list $driver]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set inst [$load instance]
+      set ref  [get_property $inst ref_name]
+      set gate [string match ICG* $ref]
+      if {[is_clock_repeater $ref] || $gate} {
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+          if {[llength [get_nets -quiet -of_objects $output]] == 1} {
+            lappend queue $output
+          }
+        }
+        if {!$gate} {
+          continue
+        }
+      }
+      set worst [expr {min($worst, [inst_setup $inst $load])}]
+    }
+  }
+  return $worst
+}
+
 set taken 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+set moved 0
+for {set pass 1} {$pass <= 8} {incr pass} {
   lassign [port_spread $ports] mean spread count
-  set arrival {}
-  set above   {}
+  set arrival   {}
+  set above     {}
+  set clock_pin {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     set name [get_full_name [$pin instance]]
     if {![dict exists $ports $name]} {
@@ -306,6 +365,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     dict set arrival $name [expr {1e12 * [dict get $corners slow]}]
     dict set above   $name [buffers_above [[sta::sta_to_db_pin $pin] getNet]]
+    dict set clock_pin $name $pin
   }
   set latest ""
   dict for {name value} $arrival {
@@ -328,14 +388,54 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set earliest [expr {min($earliest, [dict get $arrival $name])}]
       }
     }
-    if {$mean - ($earliest - $delay) < $guard_ps} {
-      set chosen $buffer
-      break
+    if {$mean - ($earliest - $delay) >= $guard_ps} {
+      continue
     }
+    set setup [worst_setup_below [get_pins [$buffer getName]/Y]]
+    if {$setup - $delay < 0.0} {
+      utl::info FLW 932 [format "Delay buffer %s (%.1f ps) stays: a setup check below it has %.1f ps." \
+        [$buffer getName] $delay $setup]
+      continue
+    }
+    set chosen $buffer
+    break
   }
   if {$chosen eq ""} {
-    utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out." $latest [expr {[dict get $arrival $latest] - $mean}]]
-    break
+    # The late register alone moves up to the input of a delay buffer
+    # above it, the nearest at which it is no longer late and not early.
+    set pin   [dict get $clock_pin $latest]
+    set clock [sta::sta_to_db_pin $pin]
+    set target ""
+    if {$clock ne "NULL"} {
+      set own [inst_setup [$pin instance] $pin]
+      foreach buffer [dict get $above $latest] {
+        if {![is_delay_buffer $buffer]} {
+          continue
+        }
+        set new_arrival [clk_pin_arrival [$buffer getName]/A]
+        set gain [expr {[dict get $arrival $latest] - $new_arrival}]
+        if {$new_arrival - $mean < $guard_ps && $mean - $new_arrival < $guard_ps && $own - $gain >= 0.0} {
+          set target $buffer
+          break
+        }
+      }
+    }
+    if {$target eq ""} {
+      utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out, and it cannot move above one." \
+        $latest [expr {[dict get $arrival $latest] - $mean}]]
+      break
+    }
+    set from [$clock getNet]
+    set to   [[$target findITerm A] getNet]
+    $clock disconnect
+    $clock connect $to
+    clock_net_changed $from
+    clock_net_changed $to 1
+    estimate_changed
+    incr moved
+    utl::info FLW 933 [format "%s (%.1f ps after the mean) moved to the input of delay buffer %s (%.1f ps earlier)." \
+      $latest [expr {[dict get $arrival $latest] - $mean}] [$target getName] $gain]
+    continue
   }
   set input  [[$chosen findITerm A] getNet]
   set output [[$chosen findITerm Y] getNet]
@@ -353,7 +453,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   incr taken
 }
 lassign [port_spread $ports] mean spread count
-utl::info FLW 972 [format "After the late leaves (%d buffers out): clk mean %.1f ps, port registers up to %.1f ps from it." $taken $mean $spread]
+utl::info FLW 972 [format "After the late leaves (%d buffers out, %d registers moved): clk mean %.1f ps, port registers up to %.1f ps from it." $taken $moved $mean $spread]
 
 # ==================================================================
 # AXI4-Lite chain

@@ -5,7 +5,7 @@
 # Reads the routed database with the parasitics that a session of its own
 # extracted (ECO_SPEF), because extraction drops the router's patches from
 # the database in memory. Repairs setup, then hold, legalizes, and routes
-# the touched nets again.
+# the block again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
@@ -199,7 +199,17 @@ utl::info FLW 977 "$split_nets nets split by their loads."
 # Sign-off's extraction read output paths up to 13 ps and hold up to
 # 3.4 ps worse than the flow's in run F4, so setup keeps 15 ps and hold
 # 12 ps here.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 2000 -skip_buffer_removal -verbose
+# In run F14b the second pass's setup repair stopped in RSZ-0074 on a net
+# whose global route it could not rebuild (u_srs_ingest.read_ptr[1]).
+# The stage then goes on with the changes made so far, and its verdict
+# judges the routed result.
+proc setup_repair {iterations} {
+  if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations $iterations \
+                -skip_buffer_removal -verbose} message]} {
+    utl::warn FLW 935 "Setup repair stopped: $message; the stage goes on."
+  }
+}
+setup_repair 2000
 repair_timing -hold -hold_margin 12 -max_iterations 1000 -verbose
 legalize $before
 
@@ -237,7 +247,7 @@ foreach name [dict keys [touched_nets $before [snapshot]]] {
 utl::info FLW 982 "$estimated nets estimated again on the legal places."
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
+setup_repair 1000
 legalize $before
 check_placement -verbose
 
@@ -245,20 +255,29 @@ set touched [touched_nets $before [snapshot]]
 foreach name $::eco_clock_nets {
   dict set touched $name 1
 }
-set block [ord::get_db_block]
-set cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 981 "[dict size $touched] nets touched by the repair, $cleared wires taken off."
+utl::info FLW 981 "[dict size $touched] nets touched by the repair."
 # The incremental route reported overflow after the first ECO try
 # (GRT-0116) with only 2,172 nets touched. The detailed router resolves a
 # few overflowing edges, so the ECO goes on and its DRC count decides.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every net's wire comes off, and the detailed router routes the whole
+# block again along the global routes. In runs F14 and F14b the route of
+# the touched nets alone (734 wires off) stayed at 411 markers from its
+# fourth iteration on: shorts of the new cells' nets with wires that the
+# route kept, and spacing of the clock nets' pins to the rails. A whole
+# route from the same guides converged in the routed block (0 markers
+# after 8 iterations in F14). The nets keep their global routes, so the
+# wires follow the paths that the extraction of the routed block saw.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 934 "$cleared wires taken off; the block is routed again in detail."
 
 # ==================================================================
 # Route the changes

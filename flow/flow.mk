@@ -101,7 +101,7 @@ route:
 	$(FLOW_ORFS) route
 
 # The ECO stage repairs the routed block on its own extraction and routes
-# the touched nets again. It always starts from the routed block
+# the whole block again in detail along its global routes. It always starts from the routed block
 # (5_3_fillcell), which is also kept as 5_route_pre_eco, whose date tells
 # whether the ECO has run on the current route. 5_route becomes the ECO's
 # result only if eco_route.tcl judged it no worse than the routed block.
