@@ -278,8 +278,12 @@ utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps
 # delay buffers (58.3 ps) above the late registers that were also above
 # u_srs_ingest.srs_tready, whose setup went from +19.5 ps to -38.8 ps
 # after the repair. Where no buffer can come out, the late register
-# alone moves to the input net of a delay buffer above it, under the
-# same two conditions for that register.
+# alone moves up its own branch to the input net of a clock buffer above
+# it. A trial of the step on F14's routed block took one buffer out
+# (18.1 ps) and then found every delay buffer above
+# u_predictor.accepted_user[1], still 51.8 ps after the mean, above
+# srs_tready's setup check (3.7 ps); the ungated tree's other leaves lie
+# 90 um or more away from that register.
 proc clk_pin_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
@@ -326,34 +330,42 @@ proc inst_setup {inst skip} {
   return $worst
 }
 
+# Each pass reads the slacks afresh; within a pass every net is walked
+# once (a walk from the root reads about 40,000 pins).
+set ::setup_below {}
 proc worst_setup_below {driver} {
+  set key [get_full_name $driver]
+  if {[dict exists $::setup_below $key]} {
+    return [dict get $::setup_below $key]
+  }
   set worst 1e30
-  set queue [list $driver]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue driver]
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-      set inst [$load instance]
-      set ref  [get_property $inst ref_name]
-      set gate [string match ICG* $ref]
-      if {[is_clock_repeater $ref] || $gate} {
-        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-          if {[llength [get_nets -quiet -of_objects $output]] == 1} {
-            lappend queue $output
-          }
-        }
-        if {!$gate} {
-          continue
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set inst [$load instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set ref  [get_property $inst ref_name]
+    set gate [string match ICG* $ref]
+    if {[is_clock_repeater $ref] || $gate} {
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[llength [get_nets -quiet -of_objects $output]] == 1} {
+          set worst [expr {min($worst, [worst_setup_below $output])}]
         }
       }
-      set worst [expr {min($worst, [inst_setup $inst $load])}]
+      if {!$gate} {
+        continue
+      }
     }
+    set worst [expr {min($worst, [inst_setup $inst $load])}]
   }
+  dict set ::setup_below $key $worst
   return $worst
 }
 
 set taken 0
 set moved 0
 for {set pass 1} {$pass <= 8} {incr pass} {
+  set ::setup_below {}
   lassign [port_spread $ports] mean spread count
   set arrival   {}
   set above     {}
@@ -401,27 +413,32 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     break
   }
   if {$chosen eq ""} {
-    # The late register alone moves up to the input of a delay buffer
-    # above it, the nearest at which it is no longer late and not early.
+    # The late register alone moves up the tree, to the input net of the
+    # nearest clock buffer above it (non-inverting buffers all the way)
+    # at which it lies within the guard less 12 ps about the mean, within
+    # 30 um of it, and with its own setup checks still positive.
     set pin   [dict get $clock_pin $latest]
     set clock [sta::sta_to_db_pin $pin]
     set target ""
     if {$clock ne "NULL"} {
       set own [inst_setup [$pin instance] $pin]
+      lassign [$clock getAvgXY] found x y
       foreach buffer [dict get $above $latest] {
-        if {![is_delay_buffer $buffer]} {
-          continue
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+          break
         }
         set new_arrival [clk_pin_arrival [$buffer getName]/A]
         set gain [expr {[dict get $arrival $latest] - $new_arrival}]
-        if {$new_arrival - $mean < $guard_ps && $mean - $new_arrival < $guard_ps && $own - $gain >= 0.0} {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        if {abs($new_arrival - $mean) < $guard_ps - 12.0 && $own - $gain >= 0.0 && $distance <= 30.0} {
           set target $buffer
           break
         }
       }
     }
     if {$target eq ""} {
-      utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out, and it cannot move above one." \
+      utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out, and it cannot move up the tree." \
         $latest [expr {[dict get $arrival $latest] - $mean}]]
       break
     }
@@ -429,12 +446,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set to   [[$target findITerm A] getNet]
     $clock disconnect
     $clock connect $to
+    # The net that the register joins keeps its extraction: estimating a
+    # root net with its non-default rule crashed the estimator in a trial
+    # (signal 11 in computeAverageCutResistance). The register's arrival
+    # then reads without the new wire, and the verdict measures it again
+    # once routed.
     clock_net_changed $from
-    clock_net_changed $to 1
-    estimate_changed
+    clock_net_changed $to
     incr moved
-    utl::info FLW 933 [format "%s (%.1f ps after the mean) moved to the input of delay buffer %s (%.1f ps earlier)." \
-      $latest [expr {[dict get $arrival $latest] - $mean}] [$target getName] $gain]
+    utl::info FLW 933 [format "%s (%.1f ps after the mean) moved to the input net of %s, %.1f um away (%.1f ps earlier)." \
+      $latest [expr {[dict get $arrival $latest] - $mean}] [$target getName] $distance $gain]
     continue
   }
   set input  [[$chosen findITerm A] getNet]
