@@ -283,7 +283,12 @@ utl::info FLW 972 [format "After the other leaves (%d buffers): clk mean %.1f ps
 # (18.1 ps) and then found every delay buffer above
 # u_predictor.accepted_user[1], still 51.8 ps after the mean, above
 # srs_tready's setup check (3.7 ps); the ungated tree's other leaves lie
-# 90 um or more away from that register.
+# 90 um or more away from that register. srs_tready itself, 51.9 ps
+# after the mean, had 3.9 ps of setup and 6.9 ps of hold, with three hold
+# buffers (85 ps) before its data pin on its worst path from the ingest's
+# gated tree. In a trial, one level up (24.8 ps) and one hold buffer out
+# left it 27 ps after the mean with +8.6 ps of setup and +11.0 ps of
+# hold.
 proc clk_pin_arrival {pin} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   return [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]}]
@@ -362,6 +367,84 @@ proc worst_setup_below {driver} {
   return $worst
 }
 
+# The register's data pin with the least setup slack, that slack and
+# the pin's hold slack.
+proc worst_data_pin {inst skip} {
+  set worst_pin ""
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {$pin eq $skip} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+      set worst_pin $pin
+    }
+  }
+  set hold [expr {$worst_pin eq "" ? 0.0 : [get_property $worst_pin slack_min]}]
+  if {$hold eq "" || $hold eq "INF"} {
+    set hold 0.0
+  }
+  return [list $worst_pin $worst $hold]
+}
+
+# The hold buffers (repair's hold* buffers, one load each) that drive a
+# pin in a chain, nearest first, each with its slow delay on the late
+# path and its fast delay on the early path, in ps.
+proc hold_chain {pin} {
+  set chain {}
+  set load $pin
+  while {$load ne ""} {
+    set net [get_nets -quiet -of_objects $load]
+    if {[llength $net] != 1} {
+      break
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads   [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] != 1} {
+      break
+    }
+    set driver [lindex $drivers 0]
+    set inst   [$driver instance]
+    if {$inst eq "NULL" || ![string match hold* [get_full_name $inst]] ||
+        ![string match BUF* [get_property $inst ref_name]]} {
+      break
+    }
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    if {[catch {
+      set slow [expr {max([get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise],
+                          [get_property $driver arrival_max_fall] - [get_property $input arrival_max_fall])}]
+      set fast [expr {max([get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise],
+                          [get_property $driver arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    }]} {
+      break
+    }
+    lappend chain [list [get_full_name $inst] $slow $fast]
+    set load $input
+  }
+  return $chain
+}
+
+# Takes a buffer out: its loads move to its input net, which keeps its
+# extraction (estimating it crashed the estimator in a trial, as for the
+# clock nets below); a hold buffer stands beside the pin that it drives.
+proc remove_hold_buffer {name} {
+  set block  [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  utl::info FLW 936 "Hold buffer $name taken out."
+}
+
 set taken 0
 set moved 0
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -416,12 +499,15 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     # The late register alone moves up the tree, to the input net of the
     # nearest clock buffer above it (non-inverting buffers all the way)
     # at which it lies within the guard less 12 ps about the mean, within
-    # 30 um of it, and with its own setup checks still positive.
+    # 30 um of it. Its capture moves earlier by the gain, which its worst
+    # data pin's setup slack must cover, with the hold buffers in front
+    # of that pin that the gain in hold pays for taken out.
     set pin   [dict get $clock_pin $latest]
     set clock [sta::sta_to_db_pin $pin]
     set target ""
     if {$clock ne "NULL"} {
-      set own [inst_setup [$pin instance] $pin]
+      lassign [worst_data_pin [$pin instance] $pin] data_pin own hold
+      set chain [hold_chain $data_pin]
       lassign [$clock getAvgXY] found x y
       foreach buffer [dict get $above $latest] {
         if {![string match BUF* [[$buffer getMaster] getName]]} {
@@ -431,16 +517,34 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         set gain [expr {[dict get $arrival $latest] - $new_arrival}]
         lassign [$buffer getLocation] bx by
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-        if {abs($new_arrival - $mean) < $guard_ps - 12.0 && $own - $gain >= 0.0 && $distance <= 30.0} {
-          set target $buffer
-          break
+        if {abs($new_arrival - $mean) >= $guard_ps - 12.0 || $distance > 30.0} {
+          continue
         }
+        set removed   {}
+        set recovered 0.0
+        set spent     0.0
+        foreach link $chain {
+          lassign $link name slow fast
+          if {$own - $gain + $recovered >= 0.0 || $hold + $gain - $spent - $fast < 3.0} {
+            break
+          }
+          lappend removed $name
+          set recovered [expr {$recovered + $slow}]
+          set spent     [expr {$spent + $fast}]
+        }
+        if {$own - $gain + $recovered >= 0.0} {
+          set target $buffer
+        }
+        break
       }
     }
     if {$target eq ""} {
       utl::info FLW 988 [format "%s %.1f ps after the mean: no delay buffer above it can come out, and it cannot move up the tree." \
         $latest [expr {[dict get $arrival $latest] - $mean}]]
       break
+    }
+    foreach name $removed {
+      remove_hold_buffer $name
     }
     set from [$clock getNet]
     set to   [[$target findITerm A] getNet]
@@ -454,8 +558,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     clock_net_changed $from
     clock_net_changed $to
     incr moved
-    utl::info FLW 933 [format "%s (%.1f ps after the mean) moved to the input net of %s, %.1f um away (%.1f ps earlier)." \
-      $latest [expr {[dict get $arrival $latest] - $mean}] [$target getName] $distance $gain]
+    utl::info FLW 933 [format "%s (%.1f ps after the mean) moved to the input net of %s, %.1f um away (%.1f ps earlier), %d hold buffers out before its data pin (setup %.1f ps, hold %.1f ps before)." \
+      $latest [expr {[dict get $arrival $latest] - $mean}] [$target getName] $distance $gain [llength $removed] $own $hold]
     continue
   }
   set input  [[$chosen findITerm A] getNet]
