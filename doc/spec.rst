@@ -1390,10 +1390,20 @@ out of the ``axil_clk`` chain while that brings the offset nearer to zero,
 each counted with its routed delay. While a port register lies more than
 39 ps after the mean, the delay buffer nearest above it comes out of the
 tree, unless a port register below that buffer would then lie more than
-39 ps before the mean (run F8: two ungated leaves 57 to 67 ps late, 35.9
-ps after two buffers came out). A kept ECO result goes through the ECO a
-second time on its own extraction, since the repair judges the nets that
-it changes on estimates (run F8: +15.1 ps on estimates, -20.9 ps routed).
+39 ps before the mean, or a setup check below it would lose its positive
+slack (run F8: two ungated leaves 57 to 67 ps late, 35.9 ps after two
+buffers came out; run F14: a removal that ignored setup took
+``srs_tready`` from +19.5 to -38.8 ps). Where no buffer can come out, the
+late register alone moves up its own branch to the input net of the
+nearest clock buffer at which it lies within 27 ps of the mean, within
+30 um of it. Its setup slack must cover the move, with the hold buffers
+in front of its worst data pin taken out as far as its gain in hold pays
+for them. After the repair the ECO takes every wire off and routes the
+block again in detail along its global routes, since a route of the
+changed nets alone did not converge (run F14b: 411 markers). A kept ECO
+result goes through the ECO a second time on its own extraction where its
+setup or hold is under 3 ps, since the repair judges the nets that it
+changes on estimates (run F8: +15.1 ps on estimates, -20.9 ps routed).
 
 11 Targets
 ==========

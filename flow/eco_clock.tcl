@@ -445,6 +445,187 @@ proc remove_hold_buffer {name} {
   utl::info FLW 936 "Hold buffer $name taken out."
 }
 
+# Clock nets over the slew limit, before the late port registers are
+# read.
+# In run F15 the final block had 25 pins over the 320 ps slew limit at
+# SS, every one the input of a leaf buffer of the ingest's gated tree
+# (up to 467.7 ps): the tree step drove 24 leaf buffers from x = 35 to
+# 255 um over one net of 74 fF from x = 128.7 um, and 16 more over one
+# net from 50 to 90 um away; sign-off failed its electrical check on
+# them, at FF with 28 pins up to 510.4 ps, 9% above the flow's reading.
+# A clock net of the tree whose loads see more than 260 ps is split: its
+# loads, by x, form groups at gaps of more than 30 um, of at most 8 loads
+# each, and each group gets a BUFx12f at its centre on a new net from the
+# old driver. The split makes the loads'
+# edges faster, so each group then gets BUFx4f delay buffers in front of
+# its buffer, one for each 16 ps by which its loads' outputs come earlier
+# than before, so that the registers keep their arrivals. The old net,
+# which carries the extraction, is replaced by a new one, since the
+# estimator crashed on nets that carry it.
+
+# The arrival that a load passes on: a buffer's output, or the pin itself.
+proc output_arrival {iterm} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [clk_pin_arrival $name/Y]
+    }
+  }
+  return [clk_pin_arrival $name/[[$iterm getMTerm] getName]]
+}
+
+set slew_guard_ps 260.0
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set output [$driver findITerm Y]
+  if {$output eq "NULL" || [$output getNet] ne $net} {
+    continue
+  }
+  set loads {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [$driver getName]/Y]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {$worst <= $slew_guard_ps || [llength $loads] < 2} {
+    continue
+  }
+  sta::worst_slack_cmd max
+  if {[catch {
+    set before {}
+    foreach load $loads {
+      dict set before [lindex $load 2] [output_arrival [lindex $load 2]]
+    }
+  }]} {
+    continue
+  }
+  # Groups by x.
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach load [lsort -integer -index 0 $loads] {
+    if {$last_x ne "" && ([lindex $load 0] - $last_x > 30 * $dbu || [llength $group] >= 8)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last_x [lindex $load 0]
+  }
+  lappend groups $group
+  # The driver moves to a new net, and the old one goes.
+  set number [incr split_count]
+  set root [odb::dbNet_create $block ${::eco_prefix}_clock_split_root_$number]
+  $root setSigType CLOCK
+  $output disconnect
+  $output connect $root
+  clock_net_changed $root 1
+  set buffers {}
+  set index 0
+  foreach group $groups {
+    set name ${::eco_prefix}_clock_split_${number}_[incr index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set link   [odb::dbNet_create $block ${name}_net]
+    $link setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $link
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $link
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    clock_net_changed $link 1
+    lappend buffers [list $buffer $group]
+  }
+  set old_name [$net getName]
+  odb::dbNet_destroy $net
+  lappend ::eco_clock_nets $old_name
+  estimate_changed
+  # The arrivals are read from the timer, which is brought up to date
+  # first (clk_pin_arrival reads the vertices as they stand).
+  sta::worst_slack_cmd max
+  # Delay buffers bring each group back to its loads' old arrivals.
+  set added 0
+  foreach entry $buffers {
+    lassign $entry buffer group
+    set old {}
+    set new {}
+    foreach load $group {
+      lappend old [dict get $before [lindex $load 2]]
+      lappend new [output_arrival [lindex $load 2]]
+    }
+    set gain [expr {[mean_of $old] - [mean_of $new]}]
+    set count [expr {max(0, int(round($gain / $step_ps)))}]
+    if {$count > 0} {
+      add_delay_buffers [$buffer findITerm A] $count
+      incr added $count
+    }
+    utl::info FLW 937 [format "%s: %d loads, their outputs %.1f ps earlier after the split, %d delay buffers." \
+      [$buffer getName] [llength $group] $gain $count]
+  }
+  estimate_changed
+  sta::worst_slack_cmd max
+  set worst_after 0.0
+  set drift 0.0
+  foreach entry $buffers {
+    lassign $entry buffer group
+    set pin [get_pins -quiet [$buffer getName]/A]
+    if {[llength $pin] == 1} {
+      set worst_after [expr {max($worst_after, [get_property $pin slew_max])}]
+    }
+    foreach load $group {
+      set iterm [lindex $load 2]
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 1} {
+        set worst_after [expr {max($worst_after, [get_property $pin slew_max])}]
+      }
+      set drift [expr {max($drift, abs([output_arrival $iterm] - [dict get $before $iterm]))}]
+    }
+  }
+  utl::info FLW 938 [format "Clock net %s split: %d loads, worst slew %.1f -> %.1f ps, %d groups, %d delay buffers, arrivals within %.1f ps of before." \
+    $old_name [llength $loads] $worst $worst_after [llength $groups] $added $drift]
+}
+
+# A register's clock pin may see at most 60 ps at TT in sign-off. In run
+# F15 one pin read 64.9 ps there (68.9 ps in the flow):
+# u_solver.magnitude_or[0], clocked from a repair buffer on the clock's
+# feed (wire10397) 116 um away. A clock pin over 45 ps gets a delay buffer
+# beside it, which drives it with a short net.
+set sharpened 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 45.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  add_delay_buffers $iterm 1
+  incr sharpened
+  utl::info FLW 990 [format "%s: clock pin slew %.1f ps, one buffer beside it." [get_full_name $pin] $slew]
+}
+estimate_changed
+
 set taken 0
 set moved 0
 for {set pass 1} {$pass <= 8} {incr pass} {
