@@ -143,7 +143,7 @@ set ::eco_spread_in $spread
 
 # Inserts count delay buffers in front of a clock pin and returns the pin
 # that now sits where the old one was, so that a chain can grow later.
-proc add_delay_buffers {iterm count} {
+proc add_delay_buffers {iterm count {estimate 1}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   lassign [[$iterm getInst] getLocation] x y
@@ -160,7 +160,7 @@ proc add_delay_buffers {iterm count} {
     $buffer setLocation [expr {$x - 1080 * ($index + 1)}] $y
     $buffer setPlacementStatus PLACED
     clock_net_changed $net
-    clock_net_changed $link 1
+    clock_net_changed $link $estimate
     set iterm [$buffer findITerm A]
   }
   return $iterm
@@ -620,7 +620,9 @@ foreach pin [sta::all_registers -clock_pins] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
-  add_delay_buffers $iterm 1
+  # The new net, under a micron long, is not estimated: estimating it
+  # stopped run F16 in the estimator (signal 11).
+  add_delay_buffers $iterm 1 0
   incr sharpened
   utl::info FLW 990 [format "%s: clock pin slew %.1f ps, one buffer beside it." [get_full_name $pin] $slew]
 }
