@@ -64,6 +64,9 @@ propagated clocks from the tree on.
    F14a    80a5563    1       global route        -267.7    stopped    -86.5     n/a       n/a    stopped, GRT-0229   ``route_eighth.rst``
    F14     99d7387    1       ECO stage           -37.3     -0.229     +7.6      0         0      stopped, DRT-1231   ``route_eighth.rst``
    F14b    339390d    1       ECO stage           -25.4     n/a        -6.2      n/a       411    stopped, RSZ-0074   ``route_eighth.rst``
+   F15a    4e179da    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
+   F15b    a2565b8    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
+   F15     2d107e6    1       full sign-off       +8.2      0          +7.2      0         0      81,751 (10,689)     ``route_ninth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -80,6 +83,11 @@ it was stopped. K4 (marked ``*``) ran the tree step of 1b32499 with
 placement (5 checks passed).
 F14a, F14 and F14b are ``make signoff`` in one clean clone with an empty
 build folder at first, brought forward between the tries (``route_eighth.rst``).
+F15a, F15b and F15 ran the ECO stage and the stages after it in the
+same clone on F14's routed block. F15a and F15b were stopped in their
+detailed routes, since their clock steps left port registers over the
+window. F15's figures are sign-off's (verdict FAIL on clocks, electrical
+and record; cells from the Vt recovery's count, cell area from sign-off).
 F14a's figures are its first global route's, before the repair that stopped
 in GRT-0229. F14's are its global-route repair's last, and its detailed
 route's DRC count; its ECO stage stopped in DRT-1231. F14b reran the ECO

@@ -51,16 +51,24 @@ signed off:
   gate's enable driver 220 um away (-162.9 ps after the tree step), and
   the incremental router then failed (GRT-0229). With the enable drivers
   placed at the median of their gate and inputs (99d7387), F14 routed
-  with no overflow and no DRC violation (setup -37.3 ps and hold +7.6 ps
-  at global route). Its ECO stage stopped on a pin without access point
-  (DRT-1231), which the stage now routes around. Run again (F14b), the
-  ECO brought setup to -25.4 ps, hold to -6.2 ps and the port registers
-  into their window, but its route of the new cells ended with 411 DRC
-  markers, and its second pass stopped in the repair (RSZ-0074). The
-  limits are the ingest's gated tree (its registers clocked
-  about 140 ps after the mean), the ECO clock step, which moved
-  `srs_tready`'s clock 58.3 ps earlier, and the ECO's route
-  (`runs/route_eighth.rst` section 9).
+  with no overflow and no DRC violation. Its ECO stage failed twice
+  (F14, F14b): its clock step moved `srs_tready`'s clock 58.3 ps earlier,
+  and its route of the changed nets stayed at 411 DRC markers.
+- The ECO stage was reworked on F14's routed block (`runs/route_ninth.rst`):
+  the clock step keeps every setup check below a delay buffer that it
+  takes out, moves a late port register alone up its branch (with the hold
+  buffers before its data pin that its gain pays for), and the ECO routes
+  the whole block again along its global routes. Run F15 (2d107e6)
+  converged to 0 DRC markers in both passes, with setup +7.7 ps, hold
+  +7.7 ps and the port registers 32.2 ps from the mean. Its sign-off
+  passed slack, DRC, LVS, equivalence, drop and power but failed three
+  checks: 25 to 28 leaf-buffer inputs of the ingest's gated tree over the
+  320 ps slew limit (up to 510 ps at FF, the tree step's 220 um branch),
+  one register clock pin at 64.9 ps against 60 ps at TT, and the recorded
+  wire length (3% over release 1.0's).
+- 836f96c splits such clock nets behind buffers with delay buffers that
+  keep the registers' arrivals, and buffers a clock pin over 45 ps. Run
+  F16, `make signoff` in the same clone from the ECO stage, tests it.
 - Hand-off SDC views that stand alone (`make handoff` with
   `make handoff_check`), in place of copies of the committed constraints.
   Tested on the database and extraction of run F11.
@@ -72,9 +80,10 @@ Closed: everything of release 1.0, on its commit (specification, model,
 RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
 goals, the hand-off views and the own checks). Open: the sign-off of the
-head's block with the repaired ingest, its own checks and hand-off views
-(the locked pending list has no row for it, so `signoff/pending` does not list it), and the tag `v1.1`; the compact
-derivative. Figures that rest on the SRAM views (typical-only timing,
+head's block with the repaired ingest (run F16), its own checks and
+hand-off views, the renewal of `runs/signoff.csv` for its figures (the
+locked pending list has no row for any of these, so `signoff/pending`
+does not list them), and the tag `v1.1`; the compact derivative. Figures that rest on the SRAM views (typical-only timing,
 abstract layout, the specification's power figures), the drop (assumed
 bump map) and every margin (typical wire RC at every corner, specification
 section 7) are estimates.
