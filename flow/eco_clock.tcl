@@ -461,7 +461,11 @@ proc remove_hold_buffer {name} {
 # its buffer, one for each 16 ps by which its loads' outputs come earlier
 # than before, so that the registers keep their arrivals. The old net,
 # which carries the extraction, is replaced by a new one, since the
-# estimator crashed on nets that carry it.
+# estimator crashed on nets that carry it. This file is sourced at the
+# top level of eco_route.tcl, so its variables must not take that
+# script's names: the first form of this step kept its arrivals in
+# 'before', the ECO's snapshot of the placement, and the legalization
+# after the repair then held no cell in place (run F16b).
 
 # The arrival that a load passes on: a buffer's output, or the pin itself.
 proc output_arrival {iterm} {
@@ -506,9 +510,9 @@ foreach net [$block getNets] {
   }
   sta::worst_slack_cmd max
   if {[catch {
-    set before {}
+    set split_before {}
     foreach load $loads {
-      dict set before [lindex $load 2] [output_arrival [lindex $load 2]]
+      dict set split_before [lindex $load 2] [output_arrival [lindex $load 2]]
     }
   }]} {
     continue
@@ -570,7 +574,7 @@ foreach net [$block getNets] {
     set old {}
     set new {}
     foreach load $group {
-      lappend old [dict get $before [lindex $load 2]]
+      lappend old [dict get $split_before [lindex $load 2]]
       lappend new [output_arrival [lindex $load 2]]
     }
     set gain [expr {[mean_of $old] - [mean_of $new]}]
@@ -598,7 +602,7 @@ foreach net [$block getNets] {
       if {[llength $pin] == 1} {
         set worst_after [expr {max($worst_after, [get_property $pin slew_max])}]
       }
-      set drift [expr {max($drift, abs([output_arrival $iterm] - [dict get $before $iterm]))}]
+      set drift [expr {max($drift, abs([output_arrival $iterm] - [dict get $split_before $iterm]))}]
     }
   }
   utl::info FLW 938 [format "Clock net %s split: %d loads, worst slew %.1f -> %.1f ps, %d groups, %d delay buffers, arrivals within %.1f ps of before." \
