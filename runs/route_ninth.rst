@@ -230,13 +230,25 @@ and read hold -30.6 ps (-132 ps in total) after the clock step, against
 read stale arrivals) the ingest's registers came up to 159 ps earlier and
 hold read -108.5 ps (-9.7 ns in total).
 
-8 Run F16
-=========
+8 Runs F16a, F16b and F16
+=========================
 
-F16 is ``make signoff`` in the same clone at a75b728, from the ECO stage
-on F14's routed block. Its first try, at 836f96c, stopped in the clock
-step: estimating the short net between
-``u_solver.magnitude_or[0]``'s clock pin and the buffer put beside it
-crashed the estimator (signal 11 in ``computeAverageCutResistance``), as
-the trials of section 3 had seen on other nets. a75b728 leaves that net
-unestimated. F16 was running when this record was written.
+All three are ``make signoff`` in the same clone, from the ECO stage on
+F14's routed block.
+
+* F16a (836f96c) stopped in the clock step: estimating the short net
+  between ``u_solver.magnitude_or[0]``'s clock pin and the buffer put
+  beside it crashed the estimator (signal 11 in
+  ``computeAverageCutResistance``), as the trials of section 3 had seen
+  on other nets. a75b728 leaves that net unestimated.
+* F16b (a75b728) split the three nets as in the trial and buffered
+  ``magnitude_or[0]``'s clock pin, but the legalization after its repair
+  held no cell in place and estimated 77,988 nets again: the slew step
+  kept its arrivals in a variable named ``before``, which is also the
+  name of ``eco_route.tcl``'s snapshot of the placement, since the clock
+  step is sourced at that script's top level. It was stopped in its
+  detailed route. 30d5052 renames the variable.
+* F16 (30d5052) repeated F16b's clock step. Its setup repair ended at
+  -4.2 ps by estimate on ``u_srs_ingest.count[2]`` (two endpoints under
+  the margin), after 291 hold buffers, with 81,000 cells held while
+  legalizing. F16 was running when this record was written.
