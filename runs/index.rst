@@ -67,6 +67,9 @@ propagated clocks from the tree on.
    F15a    4e179da    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
    F15b    a2565b8    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
    F15     2d107e6    1       full sign-off       +8.2      0          +7.2      0         0      81,751 (10,689)     ``route_ninth.rst``
+   F16a    836f96c    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped, signal 11  ``route_ninth.rst``
+   F16b    a75b728    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
+   F16     30d5052    1       ECO stage           -76.9     -0.724     -9.6      0         0      rejected by verdict ``route_ninth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -88,6 +91,9 @@ same clone on F14's routed block. F15a and F15b were stopped in their
 detailed routes, since their clock steps left port registers over the
 window. F15's figures are sign-off's (verdict FAIL on clocks, electrical
 and record; cells from the Vt recovery's count, cell area from sign-off).
+F16a stopped in the estimator, F16b was stopped in its detailed route
+(its legalization held no cell), and F16's figures are ``sta`` on its
+rejected ECO result with that stage's extraction.
 F14a's figures are its first global route's, before the repair that stopped
 in GRT-0229. F14's are its global-route repair's last, and its detailed
 route's DRC count; its ECO stage stopped in DRT-1231. F14b reran the ECO

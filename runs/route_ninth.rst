@@ -251,4 +251,51 @@ F14's routed block.
 * F16 (30d5052) repeated F16b's clock step. Its setup repair ended at
   -4.2 ps by estimate on ``u_srs_ingest.count[2]`` (two endpoints under
   the margin), after 291 hold buffers, with 81,000 cells held while
-  legalizing. F16 was running when this record was written.
+  legalizing. Its whole detailed route converged (21,670, 2,352, 1,597,
+  44, 3, 3, 10 and 0 markers), and the verdict rejected the result:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 39.5 ps from the clk mean (from 69.0, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [WARNING FLW-0986] ECO rejected: setup -76.9 ps (from -30.1), hold -9.6 ps (from -29.6), port spread 39.5 ps, 0 DRC markers; the routed block stays.
+
+F16 was stopped there, since the stages after a rejected ECO run on the
+unrepaired routed block. ``sta`` on the rejected result
+(``5_route_eco.odb`` and its extraction, the flow's SDC read after the
+parasitics) read setup -76.94 ps (-723.9 ps in total) and hold -9.63 ps.
+Every failing setup endpoint is in the ingest: ``srs_tready`` -76.9 ps,
+``count[2]`` -65.8 ps, ``count[0]`` -38.9 ps, ``count[1]`` -33.5 ps and
+``mask[3][*]`` about -16 ps. No pin was over the slew limit at SS. The
+split fixed the slews, but the delay buffers that were to keep the
+ingest's arrivals were counted on placement estimates (clock wires on
+M5), and routed, the ingest's groups came out at other arrivals than
+before: within 27.6 ps by estimate, enough to break paths between the
+groups and into ``srs_tready``, which the clock step had just moved on
+the old arrivals.
+
+9 What is open
+==============
+
+Release 1.1 is not signed off, and no tag ``v1.1`` is set. The best
+result is F15 (2d107e6): 0 DRC markers, setup +8.2 ps and hold +7.2 ps in
+sign-off, with three failures: the ingest's gated-tree slews, one clock
+pin at TT, and the recorded wire length. The head's ECO stage (30d5052)
+repairs the slews but, as F16 shows, loses the ingest's timing. What the
+next attempts need:
+
+* the ingest's gated tree built without a 220 um first-level branch by the
+  tree step itself, so that neither the slews nor the ECO's compensation
+  arise (section 9 of ``route_eighth.rst``); or, in the ECO, a split
+  whose delay buffers rest on delays nearer the routed ones than the
+  placement estimate of clock wires on M5;
+* the clock pin of ``u_solver.magnitude_or[0]``, which the tree leaves on
+  the clock's feed buffer 116 um away;
+* ``runs/signoff.csv`` renewed (``--record``) once a result passes the
+  other checks, since two whole routes added 3% of wire;
+* the second pass's opening figures read before the constraints are read
+  again (section 5), which makes its verdict lenient.
+
+Not run on the repaired block: a sign-off that passes, the hand-off views,
+the own checks, ``signoff run --release``, the leakage and pin-table
+scripts and the layout picture.

@@ -66,9 +66,15 @@ signed off:
   320 ps slew limit (up to 510 ps at FF, the tree step's 220 um branch),
   one register clock pin at 64.9 ps against 60 ps at TT, and the recorded
   wire length (3% over release 1.0's).
-- 836f96c splits such clock nets behind buffers with delay buffers that
-  keep the registers' arrivals, and buffers a clock pin over 45 ps. Run
-  F16, `make signoff` in the same clone from the ECO stage, tests it.
+- 836f96c to 30d5052 split such clock nets behind buffers, with delay
+  buffers meant to keep the registers' arrivals, and buffer a clock pin
+  over 45 ps. Run F16 (30d5052) routed with 0 DRC markers and no pin
+  over the slew limit, but the delay buffers were counted on placement
+  estimates, the ingest's registers came out at other arrivals, and the
+  verdict rejected the result: setup -76.9 ps (`srs_tready` and the
+  ingest's `count` registers), hold -9.6 ps. The head's `make signoff`
+  therefore does not give SIGNOFF PASS. The best result stays F15's
+  (`runs/route_ninth.rst` sections 6 and 9).
 - Hand-off SDC views that stand alone (`make handoff` with
   `make handoff_check`), in place of copies of the committed constraints.
   Tested on the database and extraction of run F11.
@@ -80,7 +86,8 @@ Closed: everything of release 1.0, on its commit (specification, model,
 RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
 goals, the hand-off views and the own checks). Open: the sign-off of the
-head's block with the repaired ingest (run F16), its own checks and
+head's block with the repaired ingest (limited by the ingest's gated
+tree: its slews, or with the ECO's split its timing), its own checks and
 hand-off views, the renewal of `runs/signoff.csv` for its figures (the
 locked pending list has no row for any of these, so `signoff/pending`
 does not list them), and the tag `v1.1`; the compact derivative. Figures that rest on the SRAM views (typical-only timing,
