@@ -51,12 +51,15 @@ writes constraint views that stand alone, in place of copies of the
 committed constraints (integration notes, section 9).
 
 The netlist changes, so the block is built again from the RTL. The flow
-gained two steps for it: each clock gate's enable driver is placed at the
-median of the gate and its inputs, and the ECO stage routes again around a
-pin that the router cannot reach. The release is made when ``make
+gained steps for it: each clock gate's enable driver is placed at the
+median of the gate and its inputs; the ECO stage's clock step keeps the
+setup of every register whose clock it moves, moves a late port register
+alone up its branch, splits clock nets over the slew limit and buffers a
+clock pin whose edge is slow; and the ECO routes the whole block again. The release is made when ``make
 signoff`` in a clean clone gives ``SIGNOFF PASS noctule_wcp`` with every
 own check and hand-off view. The state of that work is in the README and
-in ``runs/route_eighth.rst``.
+in ``runs/route_eighth.rst`` and ``runs/route_ninth.rst``: no run has
+given that verdict yet.
 
 3 Compact derivative
 ====================

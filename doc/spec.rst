@@ -1398,7 +1398,13 @@ late register alone moves up its own branch to the input net of the
 nearest clock buffer at which it lies within 27 ps of the mean, within
 30 um of it. Its setup slack must cover the move, with the hold buffers
 in front of its worst data pin taken out as far as its gain in hold pays
-for them. After the repair the ECO takes every wire off and routes the
+for them. Before the late port registers are read, a tree net whose
+loads see more than 260 ps is split by x into groups of at most 8 loads
+behind ``BUFx12f`` buffers, with ``BUFx4f`` delay buffers meant to keep
+the registers' arrivals, and a register clock pin over 45 ps gets a
+buffer beside it; the delay buffers rest on placement estimates, which
+in run F16 left the ingest's registers at other arrivals once routed.
+After the repair the ECO takes every wire off and routes the
 block again in detail along its global routes, since a route of the
 changed nets alone did not converge (run F14b: 411 markers). A kept ECO
 result goes through the ECO a second time on its own extraction where its
