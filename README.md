@@ -85,12 +85,14 @@ signed off:
 Closed: everything of release 1.0, on its commit (specification, model,
 RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
-goals, the hand-off views and the own checks). Open: the sign-off of the
-head's block with the repaired ingest (limited by the ingest's gated
-tree: its slews, or with the ECO's split its timing), its own checks and
-hand-off views, the renewal of `runs/signoff.csv` for its figures (the
-locked pending list has no row for any of these, so `signoff/pending`
-does not list them), and the tag `v1.1`; the compact derivative. Figures that rest on the SRAM views (typical-only timing,
+goals, the hand-off views and the own checks). Open, each a row of
+`signoff/pending` with its figure and cause: the head's block with the
+repaired ingest fails setup and hold (the ECO's result is rejected and
+the unrepaired routed block goes on), the clk port-register window on
+that block, one register clock pin's slew at TT, the slews of the
+ingest's gated-tree leaf-buffer inputs, and the recorded wire length;
+its own checks, hand-off views, release run and the tag `v1.1` wait for a
+sign-off that passes; and the compact derivative. Figures that rest on the SRAM views (typical-only timing,
 abstract layout, the specification's power figures), the drop (assumed
 bump map) and every margin (typical wire RC at every corner, specification
 section 7) are estimates.
