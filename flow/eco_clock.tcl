@@ -482,6 +482,7 @@ proc output_arrival {iterm} {
 
 set slew_guard_ps 260.0
 set split_count 0
+set ::eco_split_targets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -578,6 +579,7 @@ foreach net [$block getNets] {
       lappend new [output_arrival [lindex $load 2]]
     }
     set gain [expr {[mean_of $old] - [mean_of $new]}]
+    dict set ::eco_split_targets [$buffer getName] [mean_of $old]
     set count [expr {max(0, int(round($gain / $step_ps)))}]
     if {$count > 0} {
       add_delay_buffers [$buffer findITerm A] $count
@@ -607,6 +609,121 @@ foreach net [$block getNets] {
   }
   utl::info FLW 938 [format "Clock net %s split: %d loads, worst slew %.1f -> %.1f ps, %d groups, %d delay buffers, arrivals within %.1f ps of before." \
     $old_name [llength $loads] $worst $worst_after [llength $groups] $added $drift]
+}
+
+# The split's delay buffers are counted on placement estimates of its new
+# nets. In run F16 every group of the ingest's gated tree came out 16 to
+# 50 ps later once routed than its estimate (41 ps on the mean of 925
+# registers): the new root nets, up to 120 um from their driver, were
+# routed on M2 to M4, where the estimate takes M5. Setup then read -76.9 ps
+# on srs_tready and the ingest's count registers, and the verdict rejected
+# the result. The first pass therefore records, for each group buffer of a
+# split, the mean arrival that its loads passed on before the split
+# (eco_clock_split.txt), and a result with a split goes through the second
+# pass whatever its figures (eco_route.tcl). There, on the routed
+# extraction, each group's delay buffers are taken out or added, one for
+# each routed delay of a chain buffer by which the group's loads lie late
+# or early of that mean. A buffer taken out leaves its loads on its input
+# net, which keeps its extraction (estimating such nets crashed the
+# estimator); an added buffer's net, about a micron long, is not
+# estimated either.
+set split_file $::env(RESULTS_DIR)/eco_clock_split.txt
+if {$::eco_prefix eq "eco"} {
+  set handle [open $split_file w]
+  dict for {name target} $::eco_split_targets {
+    puts $handle [format "%s %.3f" $name $target]
+  }
+  close $handle
+} elseif {[file exists $split_file]} {
+  set handle [open $split_file r]
+  set split_targets {}
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      dict set split_targets [lindex $line 0] [lindex $line 1]
+    } elseif {[llength $line] != 0} {
+      utl::error FLW 905 "Unreadable line in $split_file: $line"
+    }
+  }
+  close $handle
+
+  # The delay buffers in front of a group buffer, nearest first.
+  proc split_chain {buffer} {
+    set chain {}
+    set driver [driver_of [[$buffer findITerm A] getNet]]
+    while {$driver ne "" && [string match eco*_clock_delay_buffer_* [$driver getName]]} {
+      lappend chain $driver
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return $chain
+  }
+  proc group_mean {buffer} {
+    set values {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend values [output_arrival $iterm]
+      }
+    }
+    return [mean_of $values]
+  }
+  # A chain buffer's routed delay, as the mean over every split chain.
+  sta::worst_slack_cmd max
+  set delays {}
+  dict for {name target} $split_targets {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 906 "Group buffer $name of the first pass's split is not in the block."
+    }
+    foreach link [split_chain $buffer] {
+      lappend delays [expr {[clk_pin_arrival [$link getName]/Y] - [clk_pin_arrival [$link getName]/A]}]
+    }
+  }
+  set link_ps [expr {[llength $delays] ? [mean_of $delays] : $step_ps}]
+  utl::info FLW 907 [format "Split groups: %d, a chain buffer %.1f ps on the routed tree (%d buffers)." \
+    [dict size $split_targets] $link_ps [llength $delays]]
+  for {set round 1} {$round <= 2} {incr round} {
+    set changed 0
+    dict for {name target} $split_targets {
+      set buffer [$block findInst $name]
+      set late   [expr {[group_mean $buffer] - $target}]
+      set count  [expr {int(round($late / $link_ps))}]
+      set chain  [split_chain $buffer]
+      if {$count > [llength $chain]} {
+        utl::warn FLW 908 [format "%s: %.1f ps late, and its chain has only %d buffers." $name $late [llength $chain]]
+        set count [llength $chain]
+      }
+      if {$count > 0} {
+        foreach link [lrange $chain 0 [expr {$count - 1}]] {
+          set input  [[$link findITerm A] getNet]
+          set output [[$link findITerm Y] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+              $iterm disconnect
+              $iterm connect $input
+            }
+          }
+          clock_net_changed $input
+          odb::dbInst_destroy $link
+          odb::dbNet_destroy $output
+        }
+      } elseif {$count < 0} {
+        add_delay_buffers [$buffer findITerm A] [expr {-$count}] 0
+      }
+      if {$count != 0} {
+        incr changed
+      }
+      utl::info FLW 909 [format "Round %d: %s %+.1f ps from its loads' arrival before the split, %+d delay buffers." \
+        $round $name $late [expr {-$count}]]
+    }
+    sta::worst_slack_cmd max
+    if {$changed == 0} {
+      break
+    }
+  }
+  set worst 0.0
+  dict for {name target} $split_targets {
+    set worst [expr {max($worst, abs([group_mean [$block findInst $name]] - $target))}]
+  }
+  utl::info FLW 910 [format "Split groups within %.1f ps of their loads' arrival before the split." $worst]
 }
 
 # A register's clock pin may see at most 60 ps at TT in sign-off. In run

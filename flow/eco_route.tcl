@@ -98,6 +98,35 @@ set before [snapshot]
 global_route -start_incremental
 source $::env(NOCTULE_FLOW)/eco_clock.tcl
 
+# A first pass that split clock nets hands its result to the second pass
+# whatever its figures, since the second pass sets the split groups'
+# delays on the routed tree (eco_clock.tcl). Its starting figures are
+# then the reference of the second pass's verdict, which judges the two
+# passes together against the routed block that the first one started
+# from.
+set reference $results/eco_reference.txt
+set carried 0
+if {$::eco_prefix eq "eco"} {
+  set carried [expr {[dict size $::eco_split_targets] > 0}]
+  file delete $reference
+  if {$carried} {
+    set handle [open $reference w]
+    puts $handle [format "%.3f %.3f %.3f" $setup_in $hold_in $::eco_spread_in]
+    close $handle
+  }
+} elseif {[file exists $reference]} {
+  set handle [open $reference r]
+  set figures [read $handle]
+  close $handle
+  if {[llength $figures] != 3 || ![string is double -strict [lindex $figures 0]] ||
+      ![string is double -strict [lindex $figures 1]] || ![string is double -strict [lindex $figures 2]]} {
+    utl::error FLW 915 "Unreadable reference figures in $reference: $figures"
+  }
+  lassign $figures setup_in hold_in ::eco_spread_in
+  utl::info FLW 916 [format "Judged against the first pass's start: setup %.1f ps, hold %.1f ps, port spread %.1f ps." \
+    $setup_in $hold_in $::eco_spread_in]
+}
+
 # Slew on the routed wires first: run F1 had 92 pins over the limit
 # before the Vt recovery.
 repair_design -slew_margin 10 -verbose
@@ -362,7 +391,10 @@ set markers [lindex $counts end]
 utl::info FLW 939 "ECO route: $markers DRC markers."
 
 set verdict [open $results/eco_verdict.txt w]
-if {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in) && $spread_ok && $markers == 0} {
+if {$carried} {
+  puts $verdict "carried"
+  utl::info FLW 917 [format "ECO first pass carried to the second: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f), port spread %.1f ps, %d DRC markers." $setup_out $setup_in $hold_out $hold_in $spread_out $markers]
+} elseif {$setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in) && $spread_ok && $markers == 0} {
   puts $verdict "kept"
   utl::info FLW 985 [format "ECO kept: setup %.1f ps (from %.1f), hold %.1f ps (from %.1f)." $setup_out $setup_in $hold_out $hold_in]
 } else {

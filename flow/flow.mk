@@ -109,27 +109,36 @@ route:
 # own extraction, where that extraction leaves setup or hold under 3 ps
 # (eco_margin.txt, written by eco_route.tcl): in run F8 the first pass
 # read +15.1 ps of setup on its estimates and -20.9 ps once routed and
-# extracted, on two endpoints.
+# extracted, on two endpoints. A first pass that split clock nets is
+# carried to the second pass unjudged, and the second pass's verdict,
+# against the first pass's start, decides between the two passes' result
+# and the routed block.
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_clock.tcl
-	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt $(FLOW_RESULTS)/eco_margin.txt
+	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt $(FLOW_RESULTS)/eco_margin.txt \
+	  $(FLOW_RESULTS)/eco_reference.txt $(FLOW_RESULTS)/eco_clock_split.txt
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	env ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
 	verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO $$verdict" && \
-	if [ "$$verdict" = kept ]; then \
+	if [ "$$verdict" = kept ] || [ "$$verdict" = carried ]; then \
+	  first=$$verdict; \
 	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
 	  cp $(FLOW_RESULTS)/5_route_eco.spef $(FLOW_RESULTS)/5_route_pass1.spef; \
 	  mv $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt; \
-	  margin=$$(cat $(FLOW_RESULTS)/eco_margin.txt) && \
-	  if [ "$$margin" = enough ]; then echo "ECO second pass not needed: setup and hold at 3 ps or more"; exit 0; \
-	  elif [ "$$margin" != thin ]; then echo "ECO margin unreadable: $$margin" >&2; exit 1; fi; \
+	  if [ "$$first" = kept ]; then \
+	    margin=$$(cat $(FLOW_RESULTS)/eco_margin.txt) && \
+	    if [ "$$margin" = enough ]; then echo "ECO second pass not needed: setup and hold at 3 ps or more"; exit 0; \
+	    elif [ "$$margin" != thin ]; then echo "ECO margin unreadable: $$margin" >&2; exit 1; fi; \
+	  fi; \
 	  env ECO_SPEF=$(FLOW_RESULTS)/5_route_pass1.spef ECO_PASS=2 \
 	    $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_2 || exit 1; \
 	  verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO second pass $$verdict" && \
 	  if [ "$$verdict" = kept ]; then \
 	    cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  elif [ "$$verdict" = rejected ] && [ "$$first" = carried ]; then \
+	    cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
 	  elif [ "$$verdict" != rejected ]; then \
 	    echo "ECO verdict unreadable: $$verdict" >&2; exit 1; \
 	  fi; \
