@@ -665,6 +665,27 @@ if {$::eco_prefix eq "eco"} {
     }
     return [mean_of $values]
   }
+  # Takes count delay buffers out of the chain in front of a group buffer,
+  # nearest first, or adds -count of them.
+  proc group_shift {buffer count} {
+    if {$count > 0} {
+      foreach link [lrange [split_chain $buffer] 0 [expr {$count - 1}]] {
+        set input  [[$link findITerm A] getNet]
+        set output [[$link findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        clock_net_changed $input
+        odb::dbInst_destroy $link
+        odb::dbNet_destroy $output
+      }
+    } elseif {$count < 0} {
+      add_delay_buffers [$buffer findITerm A] [expr {-$count}] 0
+    }
+  }
   # A chain buffer's routed delay, as the mean over every split chain.
   sta::worst_slack_cmd max
   set delays {}
@@ -691,23 +712,7 @@ if {$::eco_prefix eq "eco"} {
         utl::warn FLW 908 [format "%s: %.1f ps late, and its chain has only %d buffers." $name $late [llength $chain]]
         set count [llength $chain]
       }
-      if {$count > 0} {
-        foreach link [lrange $chain 0 [expr {$count - 1}]] {
-          set input  [[$link findITerm A] getNet]
-          set output [[$link findITerm Y] getNet]
-          foreach iterm [$output getITerms] {
-            if {[$iterm getIoType] eq "INPUT"} {
-              $iterm disconnect
-              $iterm connect $input
-            }
-          }
-          clock_net_changed $input
-          odb::dbInst_destroy $link
-          odb::dbNet_destroy $output
-        }
-      } elseif {$count < 0} {
-        add_delay_buffers [$buffer findITerm A] [expr {-$count}] 0
-      }
+      group_shift $buffer $count
       if {$count != 0} {
         incr changed
       }
@@ -724,6 +729,87 @@ if {$::eco_prefix eq "eco"} {
     set worst [expr {max($worst, abs([group_mean [$block findInst $name]] - $target))}]
   }
   utl::info FLW 910 [format "Split groups within %.1f ps of their loads' arrival before the split." $worst]
+
+  # Each group keeps only the mean of its loads' old arrivals, and within a
+  # group the loads' old arrivals spread by up to 28 ps. In a trial of this
+  # pass on run F16's first pass, u_srs_ingest.count[2] then read -39.6 ps
+  # of setup from read_ptr[0] (group eco_clock_split_3_4, 7.0 ps late of its
+  # mean) into a register of eco_clock_split_3_3 (6.1 ps early), and the
+  # repair that follows left it at -16.9 ps. While the worst setup path
+  # starts or ends below a group, that group moves by one chain buffer:
+  # the capturing group later or the launching group earlier, whichever
+  # gives the better worst setup slack on the routed tree, provided that
+  # the worst hold slack stays within 10 ps of where it was (or above
+  # zero), since the hold repair follows, and that the port registers stay
+  # within the guard or no further out than before.
+  proc group_of {pin} {
+    upvar #0 split_targets targets
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      return ""
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of [$clock getNet]]
+    for {set depth 0} {$depth < 4 && $driver ne ""} {incr depth} {
+      if {[dict exists $targets [$driver getName]]} {
+        return $driver
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return ""
+  }
+  proc skew_figures {} {
+    return [list [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  }
+  lassign [skew_figures] setup hold
+  lassign [port_spread $ports] mean spread_start count
+  set hold_floor [expr {min($hold, 0.0) - 10.0}]
+  utl::info FLW 918 [format "Split groups set: setup %.1f ps, hold %.1f ps, port registers up to %.1f ps from the mean." $setup $hold $spread_start]
+  for {set move 1} {$move <= 8 && $setup < 15.0} {incr move} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      break
+    }
+    # The path object lasts only until the timer runs again.
+    set candidates {}
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set launch   [group_of [get_property $path startpoint]]
+    set capture  [group_of [get_property $path endpoint]]
+    if {$capture ne ""} {
+      lappend candidates [list $capture -1]
+    }
+    if {$launch ne "" && $launch ne $capture && [llength [split_chain $launch]] > 0} {
+      lappend candidates [list $launch 1]
+    }
+    set best ""
+    set best_setup $setup
+    foreach candidate $candidates {
+      lassign $candidate buffer count
+      group_shift $buffer $count
+      lassign [skew_figures] new_setup new_hold
+      lassign [port_spread $ports] mean new_spread count_ports
+      group_shift $buffer [expr {-$count}]
+      if {$new_setup >= $best_setup + 2.0 && $new_hold >= min($hold_floor, $hold) &&
+          $new_spread <= max($guard_ps, $spread_start)} {
+        set best $candidate
+        set best_setup $new_setup
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 919 [format "Worst setup path to %s: no group move gains 2 ps." $endpoint]
+      break
+    }
+    lassign $best buffer count
+    group_shift $buffer $count
+    lassign [skew_figures] setup hold
+    utl::info FLW 920 [format "Group %s %s by one chain buffer for %s: setup %.1f ps, hold %.1f ps." \
+      [$buffer getName] [expr {$count > 0 ? "earlier" : "later"}] $endpoint $setup $hold]
+  }
 }
 
 # A register's clock pin may see at most 60 ps at TT in sign-off. In run
