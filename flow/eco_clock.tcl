@@ -666,10 +666,18 @@ if {$::eco_prefix eq "eco"} {
     return [mean_of $values]
   }
   # Takes count delay buffers out of the chain in front of a group buffer,
-  # nearest first, or adds -count of them.
+  # nearest first, or adds -count of them next to the group buffer, and
+  # returns how many it took out (negative: added). The chain's head and
+  # the root net that drives it stay as the first pass routed them: in
+  # run F17 this pass took a one-buffer chain's head off the ingest's root
+  # net and put another in its place, the root net was routed again, and
+  # the heads of the other groups on it then read up to 18.3 ps later than
+  # on the first pass's route. A group without a chain is not changed.
   proc group_shift {buffer count} {
+    set chain [split_chain $buffer]
     if {$count > 0} {
-      foreach link [lrange [split_chain $buffer] 0 [expr {$count - 1}]] {
+      set count [expr {min($count, [llength $chain] - 1)}]
+      foreach link [lrange $chain 0 [expr {$count - 1}]] {
         set input  [[$link findITerm A] getNet]
         set output [[$link findITerm Y] getNet]
         foreach iterm [$output getITerms] {
@@ -682,9 +690,12 @@ if {$::eco_prefix eq "eco"} {
         odb::dbInst_destroy $link
         odb::dbNet_destroy $output
       }
-    } elseif {$count < 0} {
+      return [expr {max($count, 0)}]
+    } elseif {$count < 0 && [llength $chain] > 0} {
       add_delay_buffers [$buffer findITerm A] [expr {-$count}] 0
+      return $count
     }
+    return 0
   }
   # A chain buffer's routed delay, as the mean over every split chain.
   sta::worst_slack_cmd max
@@ -707,12 +718,13 @@ if {$::eco_prefix eq "eco"} {
       set buffer [$block findInst $name]
       set late   [expr {[group_mean $buffer] - $target}]
       set count  [expr {int(round($late / $link_ps))}]
-      set chain  [split_chain $buffer]
-      if {$count > [llength $chain]} {
-        utl::warn FLW 908 [format "%s: %.1f ps late, and its chain has only %d buffers." $name $late [llength $chain]]
-        set count [llength $chain]
+      set length [llength [split_chain $buffer]]
+      set done   [group_shift $buffer $count]
+      if {$done != $count} {
+        utl::warn FLW 908 [format "%s: %.1f ps off, and its chain of %d buffers keeps its head: %+d delay buffers, not %+d." \
+          $name $late $length [expr {-$done}] [expr {-$count}]]
       }
-      group_shift $buffer $count
+      set count $done
       if {$count != 0} {
         incr changed
       }
@@ -780,10 +792,10 @@ if {$::eco_prefix eq "eco"} {
     set endpoint [get_full_name [get_property $path endpoint]]
     set launch   [group_of [get_property $path startpoint]]
     set capture  [group_of [get_property $path endpoint]]
-    if {$capture ne ""} {
+    if {$capture ne "" && [llength [split_chain $capture]] > 0} {
       lappend candidates [list $capture -1]
     }
-    if {$launch ne "" && $launch ne $capture && [llength [split_chain $launch]] > 0} {
+    if {$launch ne "" && $launch ne $capture && [llength [split_chain $launch]] > 1} {
       lappend candidates [list $launch 1]
     }
     set best ""
