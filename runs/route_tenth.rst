@@ -1,0 +1,161 @@
+===============================================================================
+Run F17: the split clock nets set on the routed tree
+===============================================================================
+
+Run F16 (``runs/route_ninth.rst`` section 8) split the ingest's and the
+history's slow gated-tree nets behind buffers, routed with 0 DRC markers
+and no pin over the slew limit, and was rejected by the ECO's verdict with
+setup -76.9 ps in the ingest. This record measures why, gives the change
+that answers it, the trials that chose it on F16's first pass, and run F17.
+Every run is at the flow's 8 threads; trials ran at 6 threads in sessions
+of their own.
+
+1 The split on the routed tree
+==============================
+
+Two ``sta`` sessions read every clock buffer's arrivals (slow corner,
+``arrival_max_rise``): one on F14's routed block with the ECO's
+extraction of it, one on F16's result with its extraction. A third ran
+F16's clock step alone on F14's routed block (the same messages as F16,
+``FLW-0937`` and ``FLW-0938``) and read the same buffers on the step's
+estimates.
+
+* Every group of the ingest's gated tree came out later once routed than
+  its estimate: at the group buffers' inputs by 38.8 ps
+  (``eco_clock_split_3_1``, 4 delay buffers), 37.9 ps (3_2, 4), 16.4 ps
+  (3_3, 1), 39.4 ps (3_4, 8), 49.4 ps (3_5, 9), 34.8 ps (2_1, 9) and
+  40.0 ps (2_2, 10); the history's groups by 7.4 to 24.4 ps. On the 925
+  clock pins of the ingest, F16 read from -3.3 to +53.4 ps against the
+  estimate (+41.4 ps on the mean), and from -28.1 to +61.7 ps against
+  F14 (+37.4 ps).
+* The error does not follow the number of delay buffers alone (the
+  history's six-buffer groups erred less than the ingest's four-buffer
+  ones); it grows with the group's distance from the old driver along
+  the new root net. A routed chain buffer took 17.6 to 19.3 ps where the
+  step counts 16 ps, and the first of each chain, which drives the wire
+  from the root, up to 50.7 ps.
+* The leaf-buffer inputs read 11 to 45 ps of slew on F16 (from up to
+  467 ps on F14): the split itself works once routed.
+
+The estimate of a new clock net (``set_wire_rc -clock -layer M5``) is not
+near enough to set a group's arrival on. Its routed delay is.
+
+2 Changes
+=========
+
++-------------+--------------------------------------------------------------+
+| Commit      | Change                                                       |
++=============+==============================================================+
+| ee8540f     | The first pass records each group buffer's loads' mean       |
+|             | arrival before the split (``eco_clock_split.txt``). A first  |
+|             | pass that split a clock net is carried to the second pass    |
+|             | whatever its figures (``FLW-0917``); the second pass takes   |
+|             | chain buffers out of each group or adds them, on the routed  |
+|             | delay of a chain buffer, until the group lies within half a  |
+|             | buffer of that mean (two rounds, ``FLW-0907`` to ``0910``),  |
+|             | and its verdict judges both passes against the first pass's  |
+|             | start (``FLW-0915``, ``0916``); rejected, the routed block   |
+|             | stays                                                        |
++-------------+--------------------------------------------------------------+
+| ab2fdd8     | Second pass: while the worst setup path starts or ends below |
+|             | a group, the capturing group moves one chain buffer later or |
+|             | the launching group one earlier, whichever gains more (at    |
+|             | least 2 ps), with hold within 10 ps of where it was and the  |
+|             | port registers within the guard (``FLW-0918`` to ``0920``)   |
++-------------+--------------------------------------------------------------+
+| 71d0bc4     | Second pass: a chain keeps its head, so that the root net    |
+|             | that drives the heads keeps the first pass's route; a group  |
+|             | without a chain, or with its head alone, is not moved        |
+|             | earlier (``FLW-0908``)                                       |
++-------------+--------------------------------------------------------------+
+
+None of them changes what the first pass does to the block, so F16's
+first pass is also the first pass of all three commits.
+
+3 Trials on F16's first pass
+============================
+
+The trials read F16's result (``5_route_eco.odb``) and its extraction
+as the second pass would, with the first pass's record of the ten groups.
+
+* ee8540f's step measured a chain buffer at 18.8 ps (57 buffers) and took
+  out 16 buffers in its first round, 4 in its second: the groups ended
+  within 12.7 ps of their old means, the worst ``eco_clock_split_1_3``,
+  12.7 ps late with no chain to take from. Setup went from -76.9 to
+  -39.6 ps: ``u_srs_ingest.count[2]`` -39.6 ps from ``read_ptr[0]``
+  (group 3_4, 7.0 ps late of its mean) into a register of group 3_3
+  (6.1 ps early), ``srs_tready`` -26.8 ps, ``count[0]`` -12.8 ps,
+  ``count[1]`` -7.4 ps. The pass's repair then ended at -50.3 ps after
+  its first setup repair and -16.9 ps after its second (``count[2]``
+  -16.9 ps, ``count[1]`` -4.6 ps), with hold +12.0 ps.
+* The first form of ab2fdd8's step stopped the session (signal 6): it
+  read the worst path's endpoint after the timer had run again, when the
+  path object was gone. The step now reads it first.
+* ab2fdd8's step moved group 3_3 one buffer later (setup -26.5 ps, hold
+  -9.6 ps unchanged) and found no move that gains 2 ps on ``srs_tready``
+  (its launching group earlier left another path at -39.5 ps). The
+  pass's repair then reached setup +15.1 ps and hold +12.0 ps by
+  estimate (4 buffers, 8 cells resized; 41 hold buffers), with
+  ``srs_tready`` 44.4 ps after the clk mean (window 47.05 ps).
+
+4 Run F17
+=========
+
+F17 is ``make signoff`` in the clone of run F14 (``/work/r11``, F14's
+routed block ``5_3_fillcell.odb``, whose inputs have not changed), from
+the ECO stage. It started at ee8540f; the clone was brought to ab2fdd8
+during the first pass's detailed route, so the second pass and the stages
+after it ran at ab2fdd8.
+
+Its first pass repeated F16's to the figure: the same clock step, the
+same repair, the same detailed route (21,670, 2,352, 1,597, 44, 3, 3, 10
+and 0 markers) and the same extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 39.5 ps from the clk mean (from 69.0, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [INFO FLW-0917] ECO first pass carried to the second: setup -76.9 ps (from -30.1), hold -9.6 ps (from -29.6), port spread 39.5 ps, 0 DRC markers.
+
+Its second pass set the groups as the trial had, moved group 3_3 one
+buffer later, and its repair read +15.1 ps of setup and +12.0 ps of hold
+by estimate (43 setup endpoints repaired with 4 buffers and 8 resized
+cells; 41 hold buffers). It routed to 0 markers (21,782, 2,624, 1,705,
+56, 4, 3, 3 and 0), and the verdict rejected it:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 43.7 ps from the clk mean (from 69.0, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [WARNING FLW-0986] ECO rejected: setup -48.1 ps (from -30.1), hold 8.3 ps (from -29.6), port spread 43.7 ps, 0 DRC markers; the routed block stays.
+
+``sta`` on the rejected result read ``srs_tready`` -48.1 ps,
+``count[2]`` -35.0 ps and the ingest's ``mask`` registers about -16 ps.
+``srs_tready``'s launch, ``read_ptr[0]`` below group 3_4, had its clock
+21.8 ps later than the trial's: the first buffer of 3_4's chain, on the
+ingest's root net ``eco_clock_split_root_3``, read 69.0 ps from the root
+buffer's output to its own, against 50.7 ps on the first pass's route.
+The second pass had changed that root net's pins: the rebalance took out
+group 3_3's only chain buffer, whose input was the root net, and the
+move of 3_3 put a new buffer in its place, so the incremental global
+route routed the root net again. Clock buffers on nets that the pass did
+not touch read within 6 ps of the first pass's route (the solver's
+leaves up to +5.7 ps). F17 was stopped in its Vt recovery, which ran on
+the unrepaired routed block.
+
+5 Run F18
+=========
+
+F18 is the second pass of 71d0bc4 on the same first pass. Since F16's and
+F17's first passes gave the same block, markers and extraction, F18 did
+not run the first pass again: the pass-1 database of F16 and the
+extraction of F17's first pass were put in place of the first pass's
+results, with its records of the groups and of its start
+(``eco_clock_split.txt``, ``eco_reference.txt``), and the second pass ran
+with the command of the ECO recipe. In it group 3_3 keeps its chain's
+head (24.4 ps late of its old mean) and ``eco_clock_split_1_3`` has no
+chain (12.7 ps late); the other eight groups were set in two rounds as
+in the trial. Setup
+read -27.2 ps after the clock step, on ``srs_tready``, with no group
+move that gains 2 ps, and +15.1 ps, hold +12.0 ps, after the repair by
+estimate.
