@@ -103,7 +103,7 @@ source $::env(NOCTULE_FLOW)/eco_clock.tcl
 # delays on the routed tree (eco_clock.tcl). Its starting figures are
 # then the reference of the second pass's verdict, which judges the two
 # passes together against the routed block that the first one started
-# from.
+# from. A third pass (flow.mk) judges against its own start.
 set reference $results/eco_reference.txt
 set carried 0
 if {$::eco_prefix eq "eco"} {
@@ -114,7 +114,7 @@ if {$::eco_prefix eq "eco"} {
     puts $handle [format "%.3f %.3f %.3f" $setup_in $hold_in $::eco_spread_in]
     close $handle
   }
-} elseif {[file exists $reference]} {
+} elseif {$::eco_prefix eq "eco2" && [file exists $reference]} {
   set handle [open $reference r]
   set figures [read $handle]
   close $handle

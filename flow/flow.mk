@@ -112,7 +112,10 @@ route:
 # extracted, on two endpoints. A first pass that split clock nets is
 # carried to the second pass unjudged, and the second pass's verdict,
 # against the first pass's start, decides between the two passes' result
-# and the routed block.
+# and the routed block. A kept second pass whose margin is thin goes
+# through a third pass on its own extraction, judged against its own
+# start: in run F18 the second pass read +15.1 ps of setup by estimate
+# and -6.5 ps once routed.
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_clock.tcl
 	rm -f $(FLOW_RESULTS)/eco_verdict.txt $(FLOW_RESULTS)/eco_verdict_1.txt $(FLOW_RESULTS)/eco_margin.txt \
 	  $(FLOW_RESULTS)/eco_reference.txt $(FLOW_RESULTS)/eco_clock_split.txt
@@ -137,6 +140,18 @@ $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_DIR
 	  verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO second pass $$verdict" && \
 	  if [ "$$verdict" = kept ]; then \
 	    cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	    margin=$$(cat $(FLOW_RESULTS)/eco_margin.txt) && \
+	    if [ "$$margin" = thin ]; then \
+	      cp $(FLOW_RESULTS)/5_route_eco.spef $(FLOW_RESULTS)/5_route_pass2.spef; \
+	      env ECO_SPEF=$(FLOW_RESULTS)/5_route_pass2.spef ECO_PASS=3 \
+	        $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_3 || exit 1; \
+	      verdict=$$(cat $(FLOW_RESULTS)/eco_verdict.txt) && echo "ECO third pass $$verdict" && \
+	      if [ "$$verdict" = kept ]; then \
+	        cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	      elif [ "$$verdict" != rejected ]; then \
+	        echo "ECO verdict unreadable: $$verdict" >&2; exit 1; \
+	      fi; \
+	    elif [ "$$margin" != enough ]; then echo "ECO margin unreadable: $$margin" >&2; exit 1; fi; \
 	  elif [ "$$verdict" = rejected ] && [ "$$first" = carried ]; then \
 	    cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
 	  elif [ "$$verdict" != rejected ]; then \
