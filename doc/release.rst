@@ -54,12 +54,14 @@ The netlist changes, so the block is built again from the RTL. The flow
 gained steps for it: each clock gate's enable driver is placed at the
 median of the gate and its inputs; the ECO stage's clock step keeps the
 setup of every register whose clock it moves, moves a late port register
-alone up its branch, splits clock nets over the slew limit and buffers a
-clock pin whose edge is slow; and the ECO routes the whole block again. The release is made when ``make
-signoff`` in a clean clone gives ``SIGNOFF PASS noctule_wcp`` with every
-own check and hand-off view. The state of that work is in the README and
-in ``runs/route_eighth.rst`` and ``runs/route_ninth.rst``: no run has
-given that verdict yet.
+alone up its branch, splits clock nets over the slew limit, sets the
+split groups' delays on the routed tree in a second pass, and buffers a
+clock pin whose edge is slow; and the ECO routes the whole block again,
+in up to three passes. The release is made when ``make signoff`` in a
+clean clone gives ``SIGNOFF PASS noctule_wcp`` with every own check and
+hand-off view. The state of that work is in the README and in
+``runs/route_eighth.rst``, ``runs/route_ninth.rst`` and
+``runs/route_tenth.rst``: no run has given that verdict yet.
 
 3 Compact derivative
 ====================

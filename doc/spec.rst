@@ -1402,14 +1402,23 @@ for them. Before the late port registers are read, a tree net whose
 loads see more than 260 ps is split by x into groups of at most 8 loads
 behind ``BUFx12f`` buffers, with ``BUFx4f`` delay buffers meant to keep
 the registers' arrivals, and a register clock pin over 45 ps gets a
-buffer beside it; the delay buffers rest on placement estimates, which
-in run F16 left the ingest's registers at other arrivals once routed.
+buffer beside it. The delay buffers rest on placement estimates, which
+read 16 to 50 ps early once routed (run F16), so a pass that splits is
+carried to a second pass unjudged. The second pass sets each group's
+chain on the routed delay of a chain buffer to the mean arrival that its
+loads had before the split, keeps each chain's head and the root net
+that drives it, and then moves a group by one buffer while that gains
+2 ps on the worst setup path (run F18: the ingest's groups within half a
+buffer, except one 26 ps late whose chain is its head alone).
 After the repair the ECO takes every wire off and routes the
 block again in detail along its global routes, since a route of the
 changed nets alone did not converge (run F14b: 411 markers). A kept ECO
 result goes through the ECO a second time on its own extraction where its
-setup or hold is under 3 ps, since the repair judges the nets that it
-changes on estimates (run F8: +15.1 ps on estimates, -20.9 ps routed).
+setup or hold is under 3 ps, and a kept second pass a third time, since
+the repair judges the nets that it changes on estimates (run F8: +15.1 ps
+on estimates, -20.9 ps routed; run F18: +15.1 ps and -6.5 ps in its
+second pass, +15.1 ps and -19.7 ps in its third, which its verdict
+rejected).
 
 11 Targets
 ==========

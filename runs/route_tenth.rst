@@ -68,9 +68,13 @@ near enough to set a group's arrival on. Its routed delay is.
 |             | without a chain, or with its head alone, is not moved        |
 |             | earlier (``FLW-0908``)                                       |
 +-------------+--------------------------------------------------------------+
+| 3689132     | A kept second pass whose setup or hold is under 3 ps goes    |
+|             | through a third pass on its own extraction, judged against   |
+|             | its own start                                                |
++-------------+--------------------------------------------------------------+
 
 None of them changes what the first pass does to the block, so F16's
-first pass is also the first pass of all three commits.
+first pass is also the first pass of all four commits.
 
 3 Trials on F16's first pass
 ============================
@@ -159,3 +163,86 @@ in the trial. Setup
 read -27.2 ps after the clock step, on ``srs_tready``, with no group
 move that gains 2 ps, and +15.1 ps, hold +12.0 ps, after the repair by
 estimate.
+
+The second pass routed the block again (21,321, 2,591, 1,493, 35, 1, 1
+and 0 markers; 53 minutes, 29.1 GB at its peak), and the verdict kept
+it:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 45.1 ps from the clk mean (from 69.0, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [INFO FLW-0985] ECO kept: setup -6.5 ps (from -30.1), hold 7.3 ps (from -29.6).
+
+``sta`` on that result with its extraction (the flow's SDC read after the
+parasitics, propagated clocks) read setup -7.11 ps on the output
+``scan_out[5]`` (from ``u_srs_ingest.depth[2][2]``, below group 3_1,
+whose clock pin read 792.7 ps), -6.48 ps on ``srs_tready`` and
++7.40 ps on ``count[2]``; hold +5.08 ps on ``u_srs_ingest.in_data[10]``.
+The repair's estimate had read +15.1 ps: the routed result lost 21.6 ps
+on ``srs_tready``.
+
+Its setup under 3 ps led to 3689132 and a third pass, run in the same way
+with the command of the recipe on the second pass's result and
+extraction. Its clock step took one buffer out of groups 3_1 and 3_4,
+moved ``srs_tready`` (45.7 ps after the mean; setup -0.4 ps, hold
+21.8 ps), ``u_predictor.accepted`` and ``accepted_user[0]`` up their
+branch to the input net of ``clkbuf_1_1__f_clk_free_leaf_2`` and
+``clkbuf_1_0__f_clk_free_leaf_2`` (about 24 ps earlier), with the two hold
+buffers in front of ``srs_tready``'s data pin out, and left the port
+registers 24.5 ps from the mean. Its repair read +15.1 ps of setup and
++12.0 ps of hold by estimate (22 hold buffers, 8 cells resized). It
+routed to 0 markers (21,356, 2,760, 1,733, 41, 1 and 0), and the verdict
+rejected it:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 22.6 ps from the clk mean (from 45.1, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [WARNING FLW-0986] ECO rejected: setup -19.7 ps (from -7.1), hold 7.0 ps (from 5.1), port spread 22.6 ps, 0 DRC markers; the routed block stays.
+
+``sta`` read ``srs_tready`` -19.7 ps, ``count[2]`` -14.7 ps and the
+``mask`` registers about -7 ps. The second pass's result is therefore the
+ECO stage's result at 3689132. No Vt recovery or sign-off ran on it.
+
+6 Run F19
+=========
+
+F19 is ``make signoff`` in a clean clone of eb1b938 with an empty build
+folder and an empty HOME, started beside F18 so that a later session can
+take it on from its completed stages. It was stopped in its detailed
+route to free memory for F18's third pass (two detailed routes at once
+do not fit in 47 GB), and ``make route`` then took it on from its global
+route (``5_1_grt.odb``). Its stages up to the route have the inputs of
+F14's.
+
+7 What is open
+==============
+
+Release 1.1 is not signed off and no tag ``v1.1`` is set. The ECO stage
+at the head (3689132) gives, by F18, the routed block with the ingest's
+and the history's slow clock nets split, 0 DRC markers, setup -7.1 ps,
+hold +5.1 ps and the port registers 45.1 ps from the mean, on the flow's
+extraction. No sign-off has run on it. F15 (2d107e6, without the split)
+remains the result with the best slack in sign-off (+8.2 ps), with the
+slew failures that the split answers.
+
+What limits it: each pass's repair judges the paths of the ingest on
+estimates that its route then moves by 20 ps and more, on a handful of
+paths between the ingest's gated tree and the ungated ``srs_tready``
+register. In F18's third pass the clocks moved as the step meant (groups
+3_1 and 3_4 16 ps earlier, every other clock buffer within 4.7 ps of the
+second pass's route), and ``count[2]`` still lost 22 ps against the
+second pass, so the loss lies in the data paths that its repair changed
+(22 hold buffers) and their routes; that was not traced further. F16 to
+F18 brought the split's slews and groups in line, but not those paths.
+What is left to try:
+
+* the tree step building the ingest's gated tree without a 220 um
+  first-level branch, so that no split is needed after the route, and the
+  ECO no longer meets these paths with split groups;
+* group 3_3's head, which the second pass may not take out without a new
+  route of the root net: a smaller or larger cell in its place keeps the
+  net's pins;
+* the third pass's move of ``srs_tready`` up its branch onto a net that
+  keeps its extraction, whose routed gain may fall short of its estimate.

@@ -68,13 +68,22 @@ signed off:
   wire length (3% over release 1.0's).
 - 836f96c to 30d5052 split such clock nets behind buffers, with delay
   buffers meant to keep the registers' arrivals, and buffer a clock pin
-  over 45 ps. Run F16 (30d5052) routed with 0 DRC markers and no pin
-  over the slew limit, but the delay buffers were counted on placement
-  estimates, the ingest's registers came out at other arrivals, and the
-  verdict rejected the result: setup -76.9 ps (`srs_tready` and the
-  ingest's `count` registers), hold -9.6 ps. The head's `make signoff`
-  therefore does not give SIGNOFF PASS. The best result stays F15's
-  (`runs/route_ninth.rst` sections 6 and 9).
+  over 45 ps. Run F16 routed with 0 DRC markers and no pin over the slew
+  limit, but its delay buffers rested on placement estimates that read
+  16 to 50 ps early once routed, and the verdict rejected the result
+  (setup -76.9 ps in the ingest).
+- ee8540f to 3689132 carry a pass that splits to a second pass, which
+  sets each split group's delay chain on the routed tree and keeps the
+  root nets as routed, and give a thin second pass a third
+  (`runs/route_tenth.rst`). Run F18's second pass was kept: 0 DRC
+  markers, the slow nets split, port registers 45.1 ps from the mean,
+  setup -7.1 ps (`scan_out[5]` from the ingest, and `srs_tready`) and
+  hold +5.1 ps on the flow's extraction, where its repair's estimate had
+  read +15.1 ps. Its third pass read +15.1 ps by estimate and -19.7 ps
+  routed, and its verdict rejected it. The head's `make signoff`
+  therefore does not give SIGNOFF PASS; no sign-off has run on F18's
+  block. Run F19, `make signoff` in a clean clone with an empty build
+  folder, has its stages up to the detailed route.
 - Hand-off SDC views that stand alone (`make handoff` with
   `make handoff_check`), in place of copies of the committed constraints.
   Tested on the database and extraction of run F11.
@@ -87,12 +96,14 @@ RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
 goals, the hand-off views and the own checks). Open, each a row of
 `signoff/pending` with its figure and cause: the head's block with the
-repaired ingest fails setup and hold (the ECO's result is rejected and
-the unrepaired routed block goes on), the clk port-register window on
-that block, one register clock pin's slew at TT, the slews of the
-ingest's gated-tree leaf-buffer inputs, and the recorded wire length;
-its own checks, hand-off views, release run and the tag `v1.1` wait for a
-sign-off that passes; and the compact derivative. Figures that rest on the SRAM views (typical-only timing,
+repaired ingest fails setup (F18: -7.1 ps, a few paths between the
+ingest's gated tree and its ungated `srs_tready` and `scan_out`
+registers, whose routed slack each ECO pass misjudges by 20 ps and
+more); the clock-pin slew at TT, the gated-tree slews and the recorded
+wire length that failed F15's sign-off have the ECO's answers in F18's
+block but no sign-off on it yet; its own checks, hand-off views,
+release run and the tag `v1.1` wait for a sign-off that passes; and the
+compact derivative. Figures that rest on the SRAM views (typical-only timing,
 abstract layout, the specification's power figures), the drop (assumed
 bump map) and every margin (typical wire RC at every corner, specification
 section 7) are estimates.
