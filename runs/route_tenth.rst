@@ -233,11 +233,20 @@ paths between the ingest's gated tree and the ungated ``srs_tready``
 register. In F18's third pass the clocks moved as the step meant (groups
 3_1 and 3_4 16 ps earlier, every other clock buffer within 4.7 ps of the
 second pass's route), and ``count[2]`` still lost 22 ps against the
-second pass, so the loss lies in the data paths that its repair changed
-(22 hold buffers) and their routes; that was not traced further. F16 to
-F18 brought the split's slews and groups in line, but not those paths.
-What is left to try:
+second pass. Its path, from ``read_ptr[1]`` in both results, differs in
+one stage: the wire from ``place7980`` (``BUFx10``) to ``place7979``
+(``BUFx12f``) took 126.9 ps to ``place7979``'s output in the second
+pass and 149.7 ps in the third (148.4 ps in F16's first pass, on
+``read_ptr[0]``'s path); every other stage is within 2.5 ps. That one
+long wire lies on the worst paths of ``count[2]`` and ``srs_tready``, and
+each whole route of the block moves it by up to 23 ps; no pass's repair
+changed its cells. F16 to F18 brought the
+split's slews and groups in line, but not that wire. What is left to
+try:
 
+* the long wire behind ``place7980``, with repeaters or a route that
+  does not change between passes, so that the paths of ``count[2]`` and
+  ``srs_tready`` stop moving with each route;
 * the tree step building the ingest's gated tree without a 220 um
   first-level branch, so that no split is needed after the route, and the
   ECO no longer meets these paths with split groups;
