@@ -244,8 +244,10 @@ changed its cells. F16 to F18 brought the
 split's slews and groups in line, but not that wire. What is left to
 try:
 
-* the long wire behind ``place7980``, with repeaters or a route that
-  does not change between passes, so that the paths of ``count[2]`` and
+* the long wire behind ``place7980`` (``net7970``): its driver stands at
+  x = 255.7 um and both its loads at x = 117.3 um, and both passes routed
+  its 138 um on M2 (139.0 um of M2, 17.7 um of M3); a repeater halfway, or
+  a route on the upper layers, so that the paths of ``count[2]`` and
   ``srs_tready`` stop moving with each route;
 * the tree step building the ingest's gated tree without a 220 um
   first-level branch, so that no split is needed after the route, and the
