@@ -1410,6 +1410,10 @@ loads had before the split, keeps each chain's head and the root net
 that drives it, and then moves a group by one buffer while that gains
 2 ps on the worst setup path (run F18: the ingest's groups within half a
 buffer, except one 26 ps late whose chain is its head alone).
+Before the repair, a net on a path under the setup margin whose wire
+takes more than 50 ps, with every load more than 60 um from its driver,
+gets a repeater halfway (run F18: one such net, 138 um on M2, moved the
+ingest's worst paths by 23 ps from one route to the next).
 After the repair the ECO takes every wire off and routes the
 block again in detail along its global routes, since a route of the
 changed nets alone did not converge (run F14b: 411 markers). A kept ECO

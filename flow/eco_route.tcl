@@ -223,6 +223,96 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 977 "$split_nets nets split by their loads."
 
+# ==================================================================
+# Long wires on failing paths
+# ==================================================================
+
+# In run F18 the worst setup paths of the ingest (count[2], srs_tready)
+# ran through net7970, whose driver stands 138 um from both of its loads
+# and which every route put on M2: 126.9 ps to its load's output in the
+# second pass and 149.7 ps in the third, so that each whole route moved
+# those paths by up to 23 ps while every other stage stayed within
+# 2.5 ps. A net on a path under the setup margin whose wire takes more
+# than 50 ps, with every load more than 60 um from its driver, gets a
+# BUFx12f halfway between its driver and its loads' centre. The paths
+# are read first, since a path object lasts only until the timer runs
+# again. Times are in the timer's unit, ps.
+set long_wires {}
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -slack_max 15.0] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      lassign $previous from from_arrival
+      if {[get_property $from direction] eq "output"} {
+        set wire_ps [expr {$arrival - $from_arrival}]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$wire_ps > 50.0 && [llength $net] == 1} {
+          set name [get_full_name $net]
+          if {![dict exists $long_wires $name] || [dict get $long_wires $name] < $wire_ps} {
+            dict set long_wires $name $wire_ps
+          }
+        }
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+}
+set repeaters 0
+dict for {name wire_ps} $long_wires {
+  set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+  set db_net  [[ord::get_db_block] findNet $name]
+  if {[llength $sta_net] != 1 || $db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver_xy ""
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set driver_xy [list $x $y]
+  }
+  set pins [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+  if {$driver_xy eq "" || [llength $pins] == 0} {
+    continue
+  }
+  lassign $driver_xy driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set nearest 1e9
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    set nearest [expr {min($nearest, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+  }
+  set load_x [expr {$sum_x / [llength $pins]}]
+  set load_y [expr {$sum_y / [llength $pins]}]
+  set distance $nearest
+  if {$distance <= 60.0} {
+    continue
+  }
+  set repeater ${::eco_prefix}_repeat_[incr repeaters]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $sta_net -load_pins $pins \
+    -buffer_name $repeater -net_name ${repeater}_net
+  set buffer ""
+  foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne "BUFx12f_ASAP7_75t_SL"} {
+    utl::error FLW 927 "insert_buffer made no repeater on $name."
+  }
+  $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach net [list $db_net [[$buffer findITerm Y] getNet]] {
+    ::est::estimate_parasitic_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+  }
+  utl::info FLW 928 [format "%s: wire %.1f ps, %d loads %.1f um and more from its driver, a repeater halfway." $name $wire_ps [llength $pins] $distance]
+}
+utl::info FLW 928 "$repeaters long wires on failing paths repeated."
+
 # Buffer removal crashed in the resizer on the routed database
 # (stitchTrees from UnbufferMove, signal 11), so it is left out here.
 # Sign-off's extraction read output paths up to 13 ps and hold up to

@@ -216,7 +216,26 @@ do not fit in 47 GB), and ``make route`` then took it on from its global
 route (``5_1_grt.odb``). Its stages up to the route have the inputs of
 F14's.
 
-7 What is open
+7 A repeater for long wires on failing paths (trials only)
+==========================================================
+
+The ECO stage now gives a net on a path under the setup margin a
+``BUFx12f`` halfway between its driver and its loads where the wire takes
+more than 50 ps and every load lies more than 60 um from the driver
+(``FLW-0927``, ``FLW-0928``), before its repair. It has run in two trials
+and in no routed run:
+
+* As a third pass on F18's second pass (``sta`` -7.11 ps at its start),
+  it repeated ``net7970`` (77.4 ps of wire, loads 140 um away), and the
+  repair ended at +15.1 ps of setup and +12.0 ps of hold by estimate
+  with ``count[2]`` at +35.6 ps; the ingest no longer held the worst
+  paths, which were the covariance update's MACs at +15.1 ps.
+* As a first pass on F14's routed block, it repeated ``net8175`` (77.5 ps,
+  97 um) and ``net7807`` (91.1 ps, five loads 109 um away), and the
+  repair ended at -4.2 ps by estimate, as F16's first pass had without it
+  (that pass is carried to the second whatever its figures).
+
+8 What is open
 ==============
 
 Release 1.1 is not signed off and no tag ``v1.1`` is set. The ECO stage
@@ -246,9 +265,9 @@ try:
 
 * the long wire behind ``place7980`` (``net7970``): its driver stands at
   x = 255.7 um and both its loads at x = 117.3 um, and both passes routed
-  its 138 um on M2 (139.0 um of M2, 17.7 um of M3); a repeater halfway, or
-  a route on the upper layers, so that the paths of ``count[2]`` and
-  ``srs_tready`` stop moving with each route;
+  its 138 um on M2 (139.0 um of M2, 17.7 um of M3). Section 7's repeater
+  answers it in a trial; a routed run of the whole ECO stage with it,
+  from F19's routed block, is the next step;
 * the tree step building the ingest's gated tree without a 220 um
   first-level branch, so that no split is needed after the route, and the
   ECO no longer meets these paths with split groups;
