@@ -80,10 +80,15 @@ signed off:
   setup -7.1 ps (`scan_out[5]` from the ingest, and `srs_tready`) and
   hold +5.1 ps on the flow's extraction, where its repair's estimate had
   read +15.1 ps. Its third pass read +15.1 ps by estimate and -19.7 ps
-  routed, and its verdict rejected it. The head's `make signoff`
-  therefore does not give SIGNOFF PASS; no sign-off has run on F18's
-  block. Run F19, `make signoff` in a clean clone with an empty build
-  folder, has its stages up to the detailed route.
+  routed, and its verdict rejected it. The loss lies in one wire on the
+  ingest's worst paths (`net7970`, 138 um on M2), which each whole route
+  moves by up to 23 ps. 1feabb8 gives such wires a repeater before the
+  repair; in a trial on F18's second pass the repair then read +15.1 ps
+  with the ingest's paths at +35.6 ps, by estimate. No routed run has
+  used that step yet, and the head's `make signoff` has not given SIGNOFF
+  PASS. Run F19, `make signoff` in a clean clone with an empty build
+  folder (eb1b938), has its stages up to the detailed route, from which
+  the head's ECO stage is to run next.
 - Hand-off SDC views that stand alone (`make handoff` with
   `make handoff_check`), in place of copies of the committed constraints.
   Tested on the database and extraction of run F11.
@@ -98,8 +103,8 @@ goals, the hand-off views and the own checks). Open, each a row of
 `signoff/pending` with its figure and cause: the head's block with the
 repaired ingest fails setup (F18: -7.1 ps, a few paths between the
 ingest's gated tree and its ungated `srs_tready` and `scan_out`
-registers, whose routed slack each ECO pass misjudges by 20 ps and
-more); the clock-pin slew at TT, the gated-tree slews and the recorded
+ends, through one long wire whose route moves them by 20 ps and more;
+the head's repeater for it has run in trials only); the clock-pin slew at TT, the gated-tree slews and the recorded
 wire length that failed F15's sign-off have the ECO's answers in F18's
 block but no sign-off on it yet; its own checks, hand-off views,
 release run and the tag `v1.1` wait for a sign-off that passes; and the
