@@ -71,7 +71,7 @@ propagated clocks from the tree on.
    F16b    a75b728    1       ECO stage           n/a       n/a        n/a       n/a       n/a    stopped by hand     ``route_ninth.rst``
    F16     30d5052    1       ECO stage           -76.9     -0.724     -9.6      0         0      rejected by verdict ``route_ninth.rst``
    F17     ab2fdd8    1       ECO stage           -48.1     n/a        +8.3      0         0      rejected by verdict ``route_tenth.rst``
-   F18     71d0bc4    1       ECO second pass     -7.1      -0.014     +5.1      0         0      kept, 0 markers     ``route_tenth.rst``
+   F18     71d0bc4    1       full sign-off       -6.4      -0.006     +7.6      0         0      81,781 (10,695)     ``route_tenth.rst``
    F18c    3689132    1       ECO third pass      -19.7     -0.172     -5.9      0         0      rejected by verdict ``route_tenth.rst``
    F19     eb1b938    1       detailed route      n/a       n/a        n/a       n/a       n/a    stopped, resumed    ``route_tenth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
@@ -99,11 +99,13 @@ F16a stopped in the estimator, F16b was stopped in its detailed route
 (its legalization held no cell), and F16's figures are ``sta`` on its
 rejected ECO result with that stage's extraction.
 F17 (first pass at ee8540f, second at ab2fdd8) and F18 ran in the same
-clone; F17's figures are its second pass's verdict, F18's and F18c's are
-``sta`` on their results with their extraction (F18c is F18's third pass
-at 3689132); their verdicts read hold +7.3 and +7.0 ps, since the ``sta``
-session propagates every clock after reading the SDC and reads the
-input paths into the ingest's ``in_data`` registers lower. F18 and F18c
+clone; F17's figures are its second pass's verdict, F18's are sign-off's
+on its second pass's block after the Vt recovery and final stage (verdict
+FAIL on slack and record; cells from the recovery's count), and F18c's
+are ``sta`` on its third pass's result with its extraction (its verdict
+read hold +7.0 ps: the ``sta`` session propagates every clock after
+reading the SDC and reads the input paths into the ingest's ``in_data``
+registers lower). F18 and F18c
 ran the ECO recipe's command by hand on the
 first pass that F16 and F17 had both made. F19 is ``make signoff`` in a
 clean clone of eb1b938 with an empty build folder, stopped in its

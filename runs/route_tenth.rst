@@ -203,7 +203,31 @@ rejected it:
 
 ``sta`` read ``srs_tready`` -19.7 ps, ``count[2]`` -14.7 ps and the
 ``mask`` registers about -7 ps. The second pass's result is therefore the
-ECO stage's result at 3689132. No Vt recovery or sign-off ran on it.
+ECO stage's result at 3689132.
+
+``make signoff`` in the same clone (at 3c97b79, whose changes no stage
+reads) then took the second pass's result through the Vt recovery and
+the final stage. The recovery undid every round, since setup stayed
+below its floor, and kept 1,242 swaps (RVT 70.4%, LVT 16.5%, SLVT 13.2%
+of 81,781 cells; setup -6.4 ps, hold 7.3 ps, 0 pins over the slew
+limit). Sign-off (1.6d) gave:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 37 items passed
+         fail setup/func/SS: -0.006385 ns (at least 0), u_srs_ingest.read_ptr[0]$_SDFFE_PN0P_/QN to u_srs_ingest.srs_tready$_SDFF_PN0_/D; 1 of 18578 endpoints miss
+   FAIL  record       15 of 17 items passed
+         fail setup_slack_ns: -0.006385, recorded as 0.012794 (within 0.0188)
+         fail wire_length_um: 5.4614e+05, recorded as 5.2996e+05 (within 1.06e+04)
+   SIGNOFF FAIL noctule_wcp (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+``clocks`` and ``electrical`` failed only on rows of ``signoff/pending``
+under which nothing failed any more: hold read +7.6 ps at FF, the port
+registers 45.1 ps from the mean (window 47.05 ps), the clock pins 32.7 ps
+at TT at worst, every pin under the slew limit at every corner (worst
+275.6 ps at TT, 270.5 ps at FF), and ``scan_out[5]`` +17.2 ps of output
+setup. DRC, LVS, equivalence, the drop (2.05%) and power (60.15 mW) passed,
+with cell area 10,695 um2 and 74,080 synthesized cells.
 
 6 Run F19
 =========
@@ -238,13 +262,11 @@ and in no routed run:
 8 What is open
 ==============
 
-Release 1.1 is not signed off and no tag ``v1.1`` is set. The ECO stage
-at the head (3689132) gives, by F18, the routed block with the ingest's
-and the history's slow clock nets split, 0 DRC markers, setup -7.1 ps,
-hold +5.1 ps and the port registers 45.1 ps from the mean, on the flow's
-extraction. No sign-off has run on it. F15 (2d107e6, without the split)
-remains the result with the best slack in sign-off (+8.2 ps), with the
-slew failures that the split answers.
+Release 1.1 is not signed off and no tag ``v1.1`` is set. F18's block
+passes every check of sign-off but one setup endpoint (``srs_tready``,
+-6.4 ps) and the record of that slack and of the wire length. F15
+(2d107e6, without the split) had +8.2 ps of setup, with the slew and
+clock-pin failures that F18 no longer has.
 
 What limits it: each pass's repair judges the paths of the ingest on
 estimates that its route then moves by 20 ps and more, on a handful of

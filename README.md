@@ -80,7 +80,14 @@ signed off:
   setup -7.1 ps (`scan_out[5]` from the ingest, and `srs_tready`) and
   hold +5.1 ps on the flow's extraction, where its repair's estimate had
   read +15.1 ps. Its third pass read +15.1 ps by estimate and -19.7 ps
-  routed, and its verdict rejected it. The loss lies in one wire on the
+  routed, and its verdict rejected it. Sign-off on F18's second-pass
+  block (after its Vt recovery, RVT 70.4%) gave `SIGNOFF FAIL`: 25
+  checks passed, among them DRC, LVS, equivalence, hold (+7.6 ps at FF),
+  every slew (worst 275.6 ps at TT; the split took the ingest's
+  leaf-buffer inputs under the limit), the clock pins (32.7 ps at TT)
+  and the port window (45.1 ps of 47.05 ps); one setup endpoint missed,
+  `srs_tready` at -6.4 ps, and the record failed on that slack and the
+  wire length (546,136 um against 529,965 um). The loss lies in one wire on the
   ingest's worst paths (`net7970`, 138 um on M2), which each whole route
   moves by up to 23 ps. 1feabb8 gives such wires a repeater before the
   repair; in a trial on F18's second pass the repair then read +15.1 ps
@@ -100,15 +107,13 @@ Closed: everything of release 1.0, on its commit (specification, model,
 RTL, bench with coverage and mutants, floorplan to GDS, DRC, LVS,
 equivalence, timing in both modes at every corner, power and drop, the
 goals, the hand-off views and the own checks). Open, each a row of
-`signoff/pending` with its figure and cause: the head's block with the
-repaired ingest fails setup (F18: -7.1 ps, a few paths between the
-ingest's gated tree and its ungated `srs_tready` and `scan_out`
-ends, through one long wire whose route moves them by 20 ps and more;
-the head's repeater for it has run in trials only); the clock-pin slew at TT, the gated-tree slews and the recorded
-wire length that failed F15's sign-off have the ECO's answers in F18's
-block but no sign-off on it yet; its own checks, hand-off views,
-release run and the tag `v1.1` wait for a sign-off that passes; and the
-compact derivative. Figures that rest on the SRAM views (typical-only timing,
+`signoff/pending` with its figure and cause: the block with the repaired
+ingest misses setup on one endpoint (F18's sign-off: `srs_tready`
+-6.4 ps, through one long wire whose route moves it by 20 ps and more;
+the head's repeater for it has run in trials only), and the record
+(that slack and the wire length) is to be renewed once the block
+passes; its own checks, hand-off views, release run and the tag `v1.1`
+wait for a sign-off that passes; and the compact derivative. Figures that rest on the SRAM views (typical-only timing,
 abstract layout, the specification's power figures), the drop (assumed
 bump map) and every margin (typical wire RC at every corner, specification
 section 7) are estimates.
