@@ -227,7 +227,13 @@ registers 45.1 ps from the mean (window 47.05 ps), the clock pins 32.7 ps
 at TT at worst, every pin under the slew limit at every corner (worst
 275.6 ps at TT, 270.5 ps at FF), and ``scan_out[5]`` +17.2 ps of output
 setup. DRC, LVS, equivalence, the drop (2.05%) and power (60.15 mW) passed,
-with cell area 10,695 um2 and 74,080 synthesized cells.
+with cell area 10,695 um2 and 74,080 synthesized cells. The same
+``make signoff`` wrote every hand-off view and read it back
+(``HANDOFF PASS``) and passed every own check on the final database:
+four-state check, floorplan and scan, scan shift through all eight
+chains (8,834 stages), clock skew and insertion, Vt shares (RVT 70.4%,
+SLVT 13.2%). These are not release 1.1's: its block does not pass
+sign-off.
 
 6 Run F19
 =========
