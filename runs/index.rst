@@ -73,7 +73,7 @@ propagated clocks from the tree on.
    F17     ab2fdd8    1       ECO stage           -48.1     n/a        +8.3      0         0      rejected by verdict ``route_tenth.rst``
    F18     71d0bc4    1       full sign-off       -6.4      -0.006     +7.6      0         0      81,781 (10,695)     ``route_tenth.rst``
    F18c    3689132    1       ECO third pass      -19.7     -0.172     -5.9      0         0      rejected by verdict ``route_tenth.rst``
-   F19     eb1b938    1       detailed route      n/a       n/a        n/a       n/a       n/a    stopped, resumed    ``route_tenth.rst``
+   F19     eb1b938    1       global route        n/a       n/a        n/a       n/a       n/a    route killed, OOM   ``route_tenth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -109,7 +109,8 @@ registers lower). F18 and F18c
 ran the ECO recipe's command by hand on the
 first pass that F16 and F17 had both made. F19 is ``make signoff`` in a
 clean clone of eb1b938 with an empty build folder, stopped in its
-detailed route and taken on with ``make route``.
+detailed route and taken on with ``make route``, whose detailed route the
+out-of-memory killer ended.
 F14a's figures are its first global route's, before the repair that stopped
 in GRT-0229. F14's are its global-route repair's last, and its detailed
 route's DRC count; its ECO stage stopped in DRT-1231. F14b reran the ECO

@@ -244,7 +244,11 @@ take it on from its completed stages. It was stopped in its detailed
 route to free memory for F18's third pass (two detailed routes at once
 do not fit in 47 GB), and ``make route`` then took it on from its global
 route (``5_1_grt.odb``). Its stages up to the route have the inputs of
-F14's.
+F14's. That detailed route was ended by the out-of-memory killer after
+47 minutes (27.9 GB at its peak), while F18's sign-off, hand-off views
+and trials of section 7 ran beside it: a detailed route of this block
+and a sign-off do not fit in 47 GB together. F19's results end at its
+global route; its detailed route is to run again on its own.
 
 7 A repeater for long wires on failing paths (trials only)
 ==========================================================

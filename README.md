@@ -94,8 +94,10 @@ signed off:
   with the ingest's paths at +35.6 ps, by estimate. No routed run has
   used that step yet, and the head's `make signoff` has not given SIGNOFF
   PASS. Run F19, `make signoff` in a clean clone with an empty build
-  folder (eb1b938), has its stages up to the detailed route, from which
-  the head's ECO stage is to run next.
+  folder (eb1b938), has its stages up to the global route; its detailed
+  route was ended by the out-of-memory killer while F18's sign-off ran
+  beside it, and is to run again on its own before the head's ECO
+  stage.
 - Hand-off SDC views that stand alone (`make handoff` with
   `make handoff_check`), in place of copies of the committed constraints.
   Tested on the database and extraction of run F11.
