@@ -73,6 +73,7 @@ propagated clocks from the tree on.
    F17     ab2fdd8    1       ECO stage           -48.1     n/a        +8.3      0         0      rejected by verdict ``route_tenth.rst``
    F18     71d0bc4    1       full sign-off       -6.4      -0.006     +7.6      0         0      81,781 (10,695)     ``route_tenth.rst``
    F18c    3689132    1       ECO third pass      -19.7     -0.172     -5.9      0         0      rejected by verdict ``route_tenth.rst``
+   F20     1feabb8    1       ECO third pass      -2.3      n/a        +9.6      0         0      kept, 0 markers     ``route_tenth.rst``
    F19     eb1b938    1       global route        n/a       n/a        n/a       n/a       n/a    route killed, OOM   ``route_tenth.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
@@ -105,7 +106,8 @@ FAIL on slack and record; cells from the recovery's count), and F18c's
 are ``sta`` on its third pass's result with its extraction (its verdict
 read hold +7.0 ps: the ``sta`` session propagates every clock after
 reading the SDC and reads the input paths into the ingest's ``in_data``
-registers lower). F18 and F18c
+registers lower). F20 is a third pass of 1feabb8 on F18's second pass,
+run the same way; its figures are its verdict's. F18 and F18c
 ran the ECO recipe's command by hand on the
 first pass that F16 and F17 had both made. F19 is ``make signoff`` in a
 clean clone of eb1b938 with an empty build folder, stopped in its

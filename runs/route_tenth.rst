@@ -269,10 +269,31 @@ and in no routed run:
   repair ended at -4.2 ps by estimate, as F16's first pass had without it
   (that pass is carried to the second whatever its figures).
 
+Run F20 then ran it routed: the third pass of 1feabb8 (the ECO recipe's
+command, by hand) on F18's second pass and its extraction, in the same
+clone. Its clock step moved ``srs_tready``, ``accepted`` and
+``accepted_user[0]`` up their branch as F18c's had, the step repeated
+``net7970``, the repair read +15.1 ps by estimate, and the whole route
+converged (0 markers). The verdict kept it:
+
+.. code-block:: text
+
+   [INFO FLW-0989] Port registers up to 24.9 ps from the clk mean (from 45.1, window 47.05).
+   [INFO FLW-0939] ECO route: 0 DRC markers.
+   [INFO FLW-0985] ECO kept: setup -2.3 ps (from -7.1), hold 9.6 ps (from 5.1).
+
+``sta`` on it read ``srs_tready`` at +9.1 ps (-6.4 ps in F18's sign-off)
+and ``scan_out[5]`` at +1.4 ps; the worst endpoint is now
+``u_cov_update.g_mac[3].u_cmac.re_rows[0][8]`` at -2.3 ps, the
+covariance update's MAC path that was F15's worst (+8.2 ps in its
+sign-off). No Vt recovery or sign-off has run on F20's block.
+
 8 What is open
 ==============
 
-Release 1.1 is not signed off and no tag ``v1.1`` is set. F18's block
+Release 1.1 is not signed off and no tag ``v1.1`` is set. F20 (section
+7) answers ``srs_tready`` and leaves the MAC path at -2.3 ps on the
+flow's extraction. F18's block
 passes every check of sign-off but one setup endpoint (``srs_tready``,
 -6.4 ps) and the record of that slack and of the wire length. F15
 (2d107e6, without the split) had +8.2 ps of setup, with the slew and
@@ -298,8 +319,9 @@ try:
 * the long wire behind ``place7980`` (``net7970``): its driver stands at
   x = 255.7 um and both its loads at x = 117.3 um, and both passes routed
   its 138 um on M2 (139.0 um of M2, 17.7 um of M3). Section 7's repeater
-  answers it in a trial; a routed run of the whole ECO stage with it,
-  from F19's routed block, is the next step;
+  answers it (F20); the whole ECO stage with it, on F19's block once its
+  detailed route has run alone, is the next run, with the MAC path that
+  F20 left at -2.3 ps;
 * the tree step building the ingest's gated tree without a 220 um
   first-level branch, so that no split is needed after the route, and the
   ECO no longer meets these paths with split groups;

@@ -90,10 +90,11 @@ signed off:
   wire length (546,136 um against 529,965 um). The loss lies in one wire on the
   ingest's worst paths (`net7970`, 138 um on M2), which each whole route
   moves by up to 23 ps. 1feabb8 gives such wires a repeater before the
-  repair; in a trial on F18's second pass the repair then read +15.1 ps
-  with the ingest's paths at +35.6 ps, by estimate. No routed run has
-  used that step yet, and the head's `make signoff` has not given SIGNOFF
-  PASS. Run F19, `make signoff` in a clean clone with an empty build
+  repair. Run F20, a third pass with it on F18's second pass, routed to
+  0 markers with `srs_tready` at +9.1 ps, the port registers 24.9 ps from
+  the mean and hold +9.6 ps; its worst endpoint is a covariance-update
+  MAC path at -2.3 ps, on the flow's extraction, with no sign-off run.
+  The head's `make signoff` has not given SIGNOFF PASS. Run F19, `make signoff` in a clean clone with an empty build
   folder (eb1b938), has its stages up to the global route; its detailed
   route was ended by the out-of-memory killer while F18's sign-off ran
   beside it, and is to run again on its own before the head's ECO
