@@ -804,11 +804,14 @@ The RTL declares ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` and ties
 
 Synthesis maps flip-flops and clock buffers to LVT, and logic to LVT, RVT
 and SLVT, with SLVT at most 32% of cells at every stage. After routing, a
-recovery stage swaps cells to RVT by slack until RVT is at least 35% of
-cells, with setup at SS and hold at FF met on a fresh extraction in which
-every net is annotated. A swapped cell goes back when a pin that it drives
-passes 290 ps of slew (the limit is 320 ps). Only footprint-equal masters
-change, and the routing is kept.
+recovery stage first swaps to SLVT the cells on the worst path of each
+endpoint under 10 ps of setup, other than cells on a clock net; a swapped
+cell goes back where it takes the hold of its outputs under 5 ps and lower
+than before. It then swaps cells to RVT by slack until RVT is at least 35%
+of cells, with setup at SS and hold at FF met on a fresh extraction in
+which every net is annotated. A cell swapped to RVT goes back when a pin
+that it drives passes 290 ps of slew (the limit is 320 ps). Only
+footprint-equal masters change, and the routing is kept.
 
 7 Timing budget
 ===============

@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------
-# vt_apply.tcl  Apply the RVT swaps ahead of the final report
+# vt_apply.tcl  Apply the flavour swaps ahead of the final report
 # ------------------------------------------------------------------
 
 source $::env(NOCTULE_FLOW)/layer_rc.tcl
 
-# Each line names an instance, its flavour when routed and its RVT twin.
+# Each line names an instance, its master when routed and its final
+# master, a twin of another flavour.
 # A line that no longer fits the database stops the stage, because the
 # list then belongs to another route.
 set block   [ord::get_db_block]
@@ -24,4 +25,4 @@ while {[gets $list line] >= 0} {
   incr swapped
 }
 close $list
-utl::info FLW 972 "Returned $swapped cells to RVT."
+utl::info FLW 972 "Swapped the flavour of $swapped cells."

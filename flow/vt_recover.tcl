@@ -1,6 +1,9 @@
 # ------------------------------------------------------------------
-# vt_recover.tcl  Choose cells to return to RVT by slack
+# vt_recover.tcl  Choose the final flavour of each cell by slack
 # ------------------------------------------------------------------
+
+# Cells on paths under a small setup target first go to SLVT, and the
+# others then return to RVT where their slack allows.
 
 # Runs on the filled database in a session of its own and writes the
 # chosen swaps to vt_swaps.tcl, which the final stage applies (vt_apply.tcl)
@@ -111,28 +114,6 @@ proc slew_pins {outputs} {
 }
 
 set db [ord::get_db]
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} {
-    continue
-  }
-  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
-    continue
-  }
-  set regular [$db findMaster ${base}_ASAP7_75t_R]
-  if {$regular eq "NULL" || [on_clock $inst]} {
-    continue
-  }
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  lappend candidates [list $inst $master $regular $outputs [slew_pins $outputs]]
-}
-utl::info FLW 964 "[llength $candidates] LVT and SLVT cells can return to RVT."
 
 proc cell_slack {outputs} {
   set worst 1e30
@@ -157,14 +138,179 @@ proc worst_slew {pins} {
   return $worst
 }
 
+# Worst slack in ps, as the cell slacks and the margins are, from the
+# worst path of each group. On run F20's block, sta::worst_slack_cmd read
+# -956.7 ps after eight cells had gone to SLVT, while the worst path of
+# every group read +9.1 ps or more, so the figure is taken from the paths.
+proc worst_ps {side} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst == 1e30} {
+    utl::error FLW 994 "No constrained $side path to read the worst slack from."
+  }
+  return $worst
+}
+
+# The routed flavour of every cell, against which the swap list is written.
+set routed_master {}
+foreach inst [$block getInsts] {
+  dict set routed_master [$inst getName] [[$inst getMaster] getName]
+}
+
+# ==================================================================
+# SLVT on paths under the target
+# ==================================================================
+
+# Each whole detailed route of the ECO moves single paths by up to 23 ps
+# (runs F18c and F20), so that its last pass can end a few ps under zero
+# on a path that its own repair had met: in run F20, -2.3 ps on
+# u_cov_update.g_mac[3].u_cmac.re_rows[0][8], through an RVT XOR2x2. The
+# SLVT twin of a cell has its footprint and pin shapes, so that a swap
+# needs no new wire. In rounds, every cell on the worst path of each
+# endpoint under the target goes to SLVT, other than cells on a clock net,
+# which keep the tree as built. A swapped cell whose outputs then read
+# hold under the hold guard, and lower than before the swap, goes back,
+# and a round that leaves the worst setup lower than before it, or the
+# worst hold lower than both the guard and its figure before the round,
+# is undone whole. Paths are read first, since a path object lasts only
+# until the timer runs again. Times are in ps.
+set speed_target [expr {[info exists ::env(VT_SPEED_TARGET)] ? $::env(VT_SPEED_TARGET) : 10.0}]
+set hold_guard   [expr {[info exists ::env(VT_HOLD_GUARD)] ? $::env(VT_HOLD_GUARD) : 5.0}]
+
+proc cell_hold {outputs} {
+  set worst 1e30
+  foreach name $outputs {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc output_pins {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $outputs
+}
+
+set setup_start [worst_ps max]
+set hold_start  [worst_ps min]
+set sped 0
+for {set round 1} {$round <= 6} {incr round} {
+  set setup_round [worst_ps max]
+  set hold_round  [worst_ps min]
+  if {$setup_round >= $speed_target} {
+    break
+  }
+  set paths 0
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $speed_target] {
+    incr paths
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set slash [string last / $pin_name]
+      if {$slash > 0} {
+        dict set names [string range $pin_name 0 [expr {$slash - 1}]] 1
+      }
+    }
+  }
+  set round_cells {}
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    set fast [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL" || [on_clock $inst]} {
+      continue
+    }
+    set outputs [output_pins $inst]
+    lappend round_cells [list $inst $master $fast $outputs [cell_hold $outputs]]
+  }
+  if {[llength $round_cells] == 0} {
+    utl::info FLW 991 [format "SLVT round %d: %d paths under %.1f ps, no cell on them can go to SLVT." $round $paths $speed_target]
+    break
+  }
+  foreach cell $round_cells {
+    lassign $cell inst master fast
+    $inst swapMaster $fast
+  }
+  set returned 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set before $returned
+    foreach cell $round_cells {
+      lassign $cell inst master fast outputs hold_cell
+      if {[$inst getMaster] eq $fast} {
+        set hold_now [cell_hold $outputs]
+        if {$hold_now < $hold_guard && $hold_now < $hold_cell} {
+          $inst swapMaster $master
+          incr returned
+        }
+      }
+    }
+    if {$returned == $before} {
+      break
+    }
+  }
+  set setup_now [worst_ps max]
+  set hold_now  [worst_ps min]
+  utl::info FLW 991 [format "SLVT round %d: %d paths under %.1f ps, %d cells to SLVT, %d returned, setup %.1f ps, hold %.1f ps." \
+    $round $paths $speed_target [llength $round_cells] $returned $setup_now $hold_now]
+  if {$setup_now < $setup_round || $hold_now < min($hold_round, $hold_guard)} {
+    foreach cell $round_cells {
+      lassign $cell inst master
+      $inst swapMaster $master
+    }
+    utl::warn FLW 992 "SLVT round $round undone: setup or hold fell."
+    break
+  }
+  incr sped [expr {[llength $round_cells] - $returned}]
+}
+utl::info FLW 993 [format "SLVT on failing paths: %d cells, setup %.1f ps (from %.1f), hold %.1f ps (from %.1f)." \
+  $sped [worst_ps max] $setup_start [worst_ps min] $hold_start]
+
+# The recovery's candidates are read after the SLVT rounds, with the
+# flavour that those left them.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+    continue
+  }
+  set regular [$db findMaster ${base}_ASAP7_75t_R]
+  if {$regular eq "NULL" || [on_clock $inst]} {
+    continue
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  lappend candidates [list $inst $master $regular $outputs [slew_pins $outputs]]
+}
+utl::info FLW 964 "[llength $candidates] LVT and SLVT cells can return to RVT."
+
 # ==================================================================
 # Swap by slack
 # ==================================================================
-
-# Worst slack in ps, as the cell slacks and the margin are.
-proc worst_ps {side} {
-  return [expr {1e12 * [sta::worst_slack_cmd $side]}]
-}
 
 # Cells go over in rounds of falling slack, and only cells whose paths
 # keep the margin take part. After each round a cell that was swapped in
@@ -259,11 +405,13 @@ utl::info FLW 969 [format "After recovery: setup %.1f ps (before %.1f), hold %.1
 # ==================================================================
 
 set list [open $results/vt_swaps.tcl w]
-puts $list "# Cells returned to RVT, written by flow/vt_recover.tcl."
-foreach candidate $candidates {
-  lassign $candidate inst master regular outputs
-  if {[$inst getMaster] eq $regular} {
-    puts $list [list [$inst getName] [$master getName] [$regular getName]]
+puts $list "# Cells whose flavour changes (SLVT on failing paths, RVT by slack),"
+puts $list "# each with its routed and its final master, written by flow/vt_recover.tcl."
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set final [[$inst getMaster] getName]
+  if {[dict exists $routed_master $name] && [dict get $routed_master $name] ne $final} {
+    puts $list [list $name [dict get $routed_master $name] $final]
   }
 }
 close $list
