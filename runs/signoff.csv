@@ -13,4 +13,4 @@ noctule_wcp,power_mw,59.9706
 noctule_wcp,setup_slack_ns,0.012794
 noctule_wcp,synth_cells,74177
 noctule_wcp,timed_endpoints,46360
-noctule_wcp,wire_length_um,529965
+noctule_wcp,wire_length_um,546136
