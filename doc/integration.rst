@@ -3,8 +3,8 @@ Noctule-WCP integration notes
 ================================
 
 These notes describe the block for chip integration. The block is signed
-off, and its release 1.0 is commit 818de91, which run F13 built from a clean
-checkout to SIGNOFF PASS (section 11). The views of section 9 are written
+off, and its release 1.1 is the commit tagged ``v1.1``, whose block run F21
+built from a clean checkout to SIGNOFF PASS (section 11). The views of section 9 are written
 by ``make signoff`` from the database that sign-off judged. Every figure
 that rests on the SRAM views is an estimate: their timing is typical-only
 (0.7 V) and derated by 10%, their layout is an abstract, and their power is
@@ -30,14 +30,16 @@ specification, and the design in the specification.
 database: for each port or bus its edge, its layer, the span of its pins
 along the edge (x from the west die edge on the north and south edges, y
 from the south die edge on the west edge) and its pin count. The table is
-committed as written from the final database of run F11 (commit 4b848f8),
-and is written again from the database of record. There, the SRS bus sits
-on M5 of the north edge at x = 237 to 250 um, with its valid and ready at
-x = 276.5 to 276.8 um. The request and prediction ports sit on M5 of the
-south edge (the prediction data at x = 87 to 99 um, the rest at x = 243 to
-248 um). The AXI4-Lite port, both clocks, both resets and scan sit on M4 of
-the west edge at y = 56 to 75 um, except for the read data and the scan
-chain inputs and outputs, which spread down to y = 1.5 um.
+committed as written from the final database of run F21, and is written
+again from the database of record. There, the SRS bus sits on M5 of the
+north edge at x = 237.4 to 250.5 um, with its valid and ready at x = 241.4
+and 245.2 um. The request and prediction ports sit on M5 of the south edge
+(the prediction data at x = 86.9 to 99.1 um, the rest at x = 240.5 to
+247.9 um). The AXI4-Lite port, both clocks, both resets and ``scan_en``
+sit on M4 of the west edge at y = 63 to 75 um, except for the read data
+and read response (y = 47.6 to 68.2 um), one write response bit
+(y = 15.0 um) and the scan chain inputs and outputs, which spread down to
+y = 1.9 um.
 
 3 Clocks
 ========
@@ -123,11 +125,11 @@ paths of the shift mode on the extraction that sign-off judged.
 ---------
 
 Sign-off's power check on the bench's workload (mode ``func``, TT, clk at
-0.941 ns and axil_clk at 1.882 ns, 100% of 272,576 pins annotated) read
-59.97 mW on the final block of run F11 (commit 4b848f8): 44.48 mW in the
-SRAMs (by the specification's per-macro estimates, ``fakeram_256x64`` at
-3.5 mW and ``fakeram7_64x256`` at 5 mW, within their limits), 5.96 mW in
-the clock network, 1.41 mW of leakage, and the rest in the logic. Glitch
+0.941 ns and axil_clk at 1.882 ns, 100% of 275,572 pins annotated) read
+60.15 mW on the final block of run F21: 44.49 mW in the SRAMs (by the
+specification's per-macro estimates, ``fakeram_256x64`` at 3.5 mW and
+``fakeram7_64x256`` at 5 mW, within their limits), 6.02 mW in the clock
+network, 1.44 mW of leakage, and the rest in the logic. Glitch
 power is left out, since the activity comes from a simulation without cell
 delays. The plan had been about 86.5 mW. These figures are estimates.
 
@@ -163,9 +165,9 @@ against the chip's map. ``flow/bumps.tcl`` derives the map from the die, and
 --------
 
 Sign-off's static drop on the workload's power, fed at the 108 VDD and 96
-VSS points of the bump map above, read 1.67% on VDD (11.7 mV, worst at the
-clock trunk's root buffer near x = 191 um) and 1.88% on VSS (13.1 mV) on
-the final block of run F11, against 3%. On the floorplan grid, with the
+VSS points of the bump map above, read 2.05% on VDD (14.4 mV, worst at the
+clock trunk's root buffer near x = 191 um) and 1.94% on VSS (13.6 mV) on
+the final block of run F21, against 3%. On the floorplan grid, with the
 planned power spread over the cells, the flow's own analysis had read
 0.80% and 0.84% (``make ir_floorplan``). Both rest on the SRAMs' estimated
 power and are estimates.
@@ -179,16 +181,18 @@ network up to those pads adds to it.
 
 Synthesis and repair choose among LVT, RVT and SLVT cells, with SLVT at
 most 32% of cells at every stage; flip-flops and clock buffers are LVT.
-After routing, the recovery stage returns cells to RVT by slack on a
-fresh extraction, keeping setup at or above the lower of 15 ps and its
-setup before the recovery. On run F11 (commit 4b848f8) it returned 4,728
-cells: RVT 69.1% to 75.0%, LVT 18.2% to 14.4%, SLVT 12.7% to 10.6% of
-80,378 cells, against at least 35% RVT and at most 32% SLVT. The cells'
-leakage fell from 0.128 to 0.111 mW at TT and from 0.926 to 0.819 mW at SS
-(``make vt_leakage``); with the SRAMs' 1.289 mW (an estimate) the block
-leaks 1.400 mW at TT and 2.108 mW at SS. The recovery stops where a
-further round, at 80 ps of slack, would take setup below its floor
-(12.8 ps on F11).
+After routing, the Vt stage works on a fresh extraction. It first takes
+the cells of each path under 10 ps of setup to SLVT, and then returns
+cells to RVT by slack, keeping setup at or above the lower of 15 ps and
+its setup before the recovery (specification section 6.4). On run F21 it
+took one cell to SLVT (setup -6.8 to +1.7 ps) and returned 1,238 cells:
+RVT 68.8% to 70.3%, LVT 17.9% to 16.5%, SLVT 13.2% to 13.2% (10,838 to
+10,791) of 81,817 cells, against at least 35% RVT and at most 32% SLVT.
+The cells' leakage fell from 0.135 to 0.133 mW at TT and from 0.970 to
+0.955 mW at SS (``make vt_leakage``); with the SRAMs' 1.289 mW (an
+estimate) the block leaks 1.422 mW at TT and 2.244 mW at SS. The
+recovery stopped where a further round, at 200 ps of slack, would take
+setup below its floor (1.7 ps on F21).
 
 9 Hand-off views
 ================
@@ -244,7 +248,8 @@ session of its own and picks the register nearest that corner's mean, so
 its reference register can change from corner to corner. Port paths timed
 with the views can therefore differ from sign-off's by a few picoseconds
 (3.6 ps at most on the database of run F11, setup at FF from
-``scan_in[6]``), while paths between registers are the same. The plain
+``scan_in[6]``; 0.9 ps at most on run F21's), while paths between
+registers are the same. The plain
 netlist leaves out the fill, decap and tap cells, which have no timing
 view, and the power netlist keeps them.
 
@@ -256,7 +261,9 @@ that matches nothing, a loaded net without parasitics, a view that reads
 another file, or a session that does not reach its end. On the database
 and extraction of run F11 it passed, with slacks within 3.6 ps of
 sign-off's, and it failed on a copy of the folder that held the old
-copied constraints (``runs/own_checks.rst``).
+copied constraints (``runs/own_checks.rst``). On run F21's it passed,
+with the worst setup and hold of each mode and corner within 0.9 ps of
+sign-off's (setup +1.83 ps at SS and hold +7.61 ps at FF in ``func``).
 
 10 Limits of the timing model
 =============================
@@ -282,10 +289,14 @@ copied constraints (``runs/own_checks.rst``).
 11 Estimates and what is not signed off
 =======================================
 
-* The block is signed off by run F13, a clean-checkout build of the
-  release commit 818de91 (SIGNOFF PASS, ``runs/route_seventh.rst``
-  section 11), whose databases and figures equal those of runs F12 and
-  F11 quoted in this document. Nothing is pending.
+* The block is signed off by run F21, a clean-checkout build of
+  release 1.1's stage inputs (SIGNOFF PASS, ``runs/route_eleventh.rst``
+  section 5; ``doc/release.rst`` section 2 gives the commits at which its
+  stages ran). Its figures are the ones quoted in this document, except
+  where a section names another run. Nothing is pending for the block; the
+  compact derivative is not signed off.
+* Its margins are thin: setup +1.8 ps at SS and hold +7.6 ps at FF inside
+  the block.
 * All timing through the SRAMs, their layout (abstracts) and their power
   are estimates (typical-only views, 10% derate).
 * The bump map of section 7.2 is an assumption.

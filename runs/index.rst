@@ -75,6 +75,8 @@ propagated clocks from the tree on.
    F18c    3689132    1       ECO third pass      -19.7     -0.172     -5.9      0         0      rejected by verdict ``route_tenth.rst``
    F20     1feabb8    1       ECO third pass      -2.3      n/a        +9.6      0         0      kept, 0 markers     ``route_tenth.rst``
    F19     eb1b938    1       global route        n/a       n/a        n/a       n/a       n/a    route killed, OOM   ``route_tenth.rst``
+   F20v    4b31e5b    1       Vt stage trial      +9.2      n/a        +9.6      n/a       n/a    81,809              ``route_eleventh.rst``
+   F21     1d352d8    1       full sign-off       +1.8      0          +7.6      0         0      81,859 (10,698)     ``route_eleventh.rst``
    M1      9942da8    1       mutants, coverage   n/a       n/a        n/a       n/a       n/a    n/a                 ``mutants.rst``
    ======  =========  ======  ==================  ========  =========  ========  ========  =====  ==================  ====================================
 
@@ -112,7 +114,13 @@ ran the ECO recipe's command by hand on the
 first pass that F16 and F17 had both made. F19 is ``make signoff`` in a
 clean clone of eb1b938 with an empty build folder, stopped in its
 detailed route and taken on with ``make route``, whose detailed route the
-out-of-memory killer ended.
+out-of-memory killer ended. F20v ran the Vt stage of 4b31e5b on F20's result in a
+session of its own; its figures are the stage's own. F21 is F19 taken on
+in the same clone: its detailed route at 645917a, its ECO, Vt and final
+stages at 4b31e5b and its sign-off at 1d352d8, commits that change no
+input of a stage already built; its figures are sign-off's (SIGNOFF PASS;
+cells from sign-off's count, cell area from sign-off). It is the run of
+record of release 1.1.
 F14a's figures are its first global route's, before the repair that stopped
 in GRT-0229. F14's are its global-route repair's last, and its detailed
 route's DRC count; its ECO stage stopped in DRT-1231. F14b reran the ECO
