@@ -208,3 +208,21 @@ each later round moved ``srs_tready``'s path by 0.6 to 0.8 ps below the
 floor that the SLVT step had left; the Vt shares still lie well inside
 their limits. The compact derivative is not signed off
 (``runs/compact_first.rst``).
+
+8 Sign-off at the tagged commit
+===============================
+
+The clone was then brought to the tagged commit 957f6cf and ``make
+signoff`` ran again in it. Every stage up to the fill was up to date. The
+Vt stage, which always runs, wrote the same swap list, and the final
+stage wrote a final database equal byte for byte to F21's. Sign-off
+gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` with all 96 figures equal to F21's but
+one: the mutant run caught 29 of 30 mutants (28 of 30 in F21; the
+control set 18 of 20 in both). The hand-off views and own checks of this
+run were still running when this record was written.
+
+A weak point seen on the way: ``eco_route.tcl``'s verdicts and
+``eco_clock.tcl`` still read ``sta::worst_slack_cmd``. No mismatch with
+``sta`` or sign-off has been seen there, but it has not been checked as
+the Vt stage's was.

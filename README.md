@@ -46,7 +46,9 @@ run F19 at eb1b938 and ran its stages from the detailed route on at
 after eb1b938 changes an input of the stages that it had already built,
 and the tagged commit differs from 1d352d8 only in files that no stage
 or check reads (the README, `doc/`, and the run records and the picture
-under `runs/`). Release 1.0 (tag `v1.0`, commit
+under `runs/`). `make signoff` run again in the same clone at the
+tagged commit rebuilt the same final database and gave the same
+verdict (`runs/route_eleventh.rst` section 8). Release 1.0 (tag `v1.0`, commit
 818de91, run F13) stays buildable from its tag.
 
 The margins are thin: setup +1.8 ps at SS (`srs_tready`, from the
