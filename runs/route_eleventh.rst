@@ -219,8 +219,10 @@ stage wrote a final database equal byte for byte to F21's. Sign-off
 gave ``SIGNOFF PASS noctule_wcp: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`` with all 96 figures equal to F21's but
 one: the mutant run caught 29 of 30 mutants (28 of 30 in F21; the
-control set 18 of 20 in both). The hand-off views and own checks of this
-run were still running when this record was written.
+control set 18 of 20 in both). It then wrote and read back every
+hand-off view (``HANDOFF PASS``, the same slacks as F21's) and passed
+every own check (``XCHECK PASS``, the floorplan checks, ``SCAN PASS 8
+chains``, ``CLOCK CHECK PASS``, the Vt shares).
 
 A weak point seen on the way: ``eco_route.tcl``'s verdicts and
 ``eco_clock.tcl`` still read ``sta::worst_slack_cmd``. No mismatch with
